@@ -66,7 +66,11 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/lambro_model.py",
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/beam_part.mk",

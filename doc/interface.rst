@@ -2,8 +2,8 @@ Lambro-DBF interface
 ====================
 
 Lambro-DBF (``lambro_dbf``) takes the 32 equalized complex streams of one
-antenna face, forms 16 dual-polarized beams, and accumulates per-gate
-covariance sums over a dwell. This document gives what is seen at the ports
+antenna face, forms eight dual-polarized beams (two in each of four
+partitions), and accumulates per-gate covariance sums over a dwell. This document gives what is seen at the ports
 and in the configuration space, with enough detail to verify the block
 from it. The plan (``doc/plan.rst``) gives the internal pipeline, sizes and
 floorplan.
@@ -148,12 +148,13 @@ Address    Bits        Reset         Meaning
 33         2:0         0             steering set
 =========  ==========  ============  =========================================
 
-Weights (target 1): address ``{set[2:0], stream[4:0], phase}``, data
-``{lane 1 weight, lane 0 weight}``, each ``{Q[11:0], I[11:0]}``. The weight
-of lane l at phase b forms beam ``2l + b`` of the partition.
+Weights (target 1): address ``{set[2:0], stream[4:0], phase}``, data bits
+23:0 the lane's weight ``{Q[11:0], I[11:0]}``. The weight at phase b forms
+beam b of the partition. Bits 47:24 are stored but not used, because the
+partition has one lane (see ``doc/plan.rst``).
 
 Correction (target 2): address ``{beam[1:0], set[2:0], row, column}`` (7
-bits), data bits 31:0 ``{Q[15:0], I[15:0]}`` with 14 fraction bits (unity is
+bits; entries of beams 2 and 3 are stored but not used), data bits 31:0 ``{Q[15:0], I[15:0]}`` with 14 fraction bits (unity is
 ``16'h4000``). Row 0 forms H and row 1 forms V. Column 0 multiplies H and
 column 1 multiplies V.
 
@@ -205,10 +206,10 @@ Output records
 --------------
 
 After the last pulse of a dwell, one record of three words is sent for every
-gate and beam, gate by gate, and within a gate for beams 0 to 15 in order
-(beam ``4p + b`` is beam b of ``u_beamp``). The dwell ends with one status
+gate and beam, gate by gate, and within a gate for beams 0 to 7 in order
+(beam ``2p + b`` is beam b of ``u_beamp``). The dwell ends with one status
 word, marked by ``out_last``. Words leave at most one per clk_qtr cycle, and a
-gate's 48 words take 48 of its 64 cycles.
+gate's 24 words take 24 of its 64 cycles.
 
 ====  ===============================  ================================
 Word  Bits 63:32                       Bits 31:0
@@ -274,42 +275,42 @@ Partition ports
 Each ``beam_part`` has its pins on its south edge. Inputs on clk_half come
 from a register at the top and outputs on clk_half go to one.
 
-=====================  ===  ========  =============================================
-Port                   Dir  Clock     Description
-=====================  ===  ========  =============================================
-``clk_main``           in             main clock
-``clk_half``           in             half-rate clock
-``rst_main_n``         in   clk_main  clk_main domain reset, active low
-``rst_half_n``         in   clk_main  clk_half domain reset, active low
-``half_phase``         in   clk_main  high in each main cycle that ends with a
-                                      clk_half edge
-``bcast_valid``        in   clk_half  a sample is on ``bcast_sample``
-``bcast_sample[23:0]`` in   clk_half  equalized sample ``{Q, I}``
-``bcast_stream[4:0]``  in   clk_half  its stream
-``bcast_start``        in   clk_half  a pulse starts; stream 0 follows 2 half cycles
-                                      later and one sample every half cycle after it
-``bcast_first``        in   clk_half  with ``bcast_start``, first pulse of a dwell
-``bcast_last``         in   clk_half  with ``bcast_start``, last pulse of a dwell
-``bcast_set[2:0]``     in   clk_half  with ``bcast_start``, the dwell's steering set
-``bcast_gates[7:0]``   in   clk_half  with ``bcast_start``, the dwell's gate count
-``cfg_valid``          in   clk_half  a write for this partition
-``cfg_target``         in   clk_half  0 weights, 1 correction
-``cfg_addr[8:0]``      in   clk_half  weight word, or correction entry in bits 6:0
-``cfg_data[47:0]``     in   clk_half  write data (bits 31:0 for correction)
-``rec_req``            in   clk_half  takes the word on ``rec_data``
-``rec_valid``          out  clk_half  a gate record is waiting
-``rec_last``           out  clk_half  the record is its dwell's last gate
-``rec_data[63:0]``     out  clk_half  the record word at the read pointer
-``test_mode``          in   static    test mode
-``scan_en``            in   scan_clk  shift enable
-``scan_in[1:0]``       in   scan_clk  chain 0 clk_main domain, chain 1 clk_half
-``scan_out[1:0]``      out  scan_clk  chain outputs
-=====================  ===  ========  =============================================
+======================  ===  ========  =============================================
+Port                    Dir  Clock     Description
+======================  ===  ========  =============================================
+``clk_main``            in             main clock
+``clk_half``            in             half-rate clock
+``rst_main_n``          in   clk_main  clk_main domain reset, active low
+``rst_half_n``          in   clk_main  clk_half domain reset, active low
+``half_phase``          in   clk_main  high in each main cycle that ends with a
+                                       clk_half edge
+``bcast_valid``         in   clk_half  a sample is on ``bcast_sample``
+``bcast_sample[23:0]``  in   clk_half  equalized sample ``{Q, I}``
+``bcast_stream[4:0]``   in   clk_half  its stream
+``bcast_start``         in   clk_half  a pulse starts; stream 0 follows 2 half cycles
+                                       later and one sample every half cycle after it
+``bcast_first``         in   clk_half  with ``bcast_start``, first pulse of a dwell
+``bcast_last``          in   clk_half  with ``bcast_start``, last pulse of a dwell
+``bcast_set[2:0]``      in   clk_half  with ``bcast_start``, the dwell's steering set
+``bcast_gates[7:0]``    in   clk_half  with ``bcast_start``, the dwell's gate count
+``cfg_valid``           in   clk_half  a write for this partition
+``cfg_target``          in   clk_half  0 weights, 1 correction
+``cfg_addr[8:0]``       in   clk_half  weight word, or correction entry in bits 6:0
+``cfg_data[47:0]``      in   clk_half  write data (bits 31:0 for correction)
+``rec_req``             in   clk_half  takes the word on ``rec_data``
+``rec_valid``           out  clk_half  a gate record is waiting
+``rec_last``            out  clk_half  the record is its dwell's last gate
+``rec_data[63:0]``      out  clk_half  the record word at the read pointer
+``test_mode``           in   static    test mode
+``scan_en``             in   scan_clk  shift enable
+``scan_in[1:0]``        in   scan_clk  chain 0 clk_main domain, chain 1 clk_half
+``scan_out[1:0]``       out  scan_clk  chain outputs
+======================  ===  ========  =============================================
 
-A record is the 12 words of one gate (beams 0 to 3, three words each). While
+A record is the six words of one gate (beams 0 and 1, three words each). While
 ``rec_valid`` is high, ``rec_data`` shows the word at the read pointer, which
 starts at 0. A clk_half edge with ``rec_req`` high takes that word, and the
-next word shows from that edge. The edge that takes word 11 clears
+next word shows from that edge. The edge that takes word 5 clears
 ``rec_valid``. ``rec_req`` is ignored while ``rec_valid`` is low. The next
 gate's record is never ready before 64 half cycles after the previous one.
 

@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each fault found is listed with its
+failing case, its severity, the change made and the test or run that covers
+it. Bench runs are named as in ``designs/lambro_dbf.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 29 29
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Neighbors cannot find the clk_qtr phase, so a bus one main cycle early is sampled inside its changing window
+     - high
+     - phase outputs ``in_phase`` and ``out_phase``, clk_main registers high in the cycle before each clk_qtr edge; release edge stated
+     - bench run ``phase_align`` (bus aligned to ``in_phase`` only); port budgets of both phase outputs in the top's timing check
+   * - R2
+     - Pulse controls change under the last gate of a pulse; a correction write after an end beat lands before the last beams read their rows
+     - high
+     - gate tag {set, gate, first, last, last gate}; correction writes queued until the pulse has drained
+     - bench runs ``dwell_boundary`` and ``config_after_end``
+   * - R3
+     - Even beam's weight arrives one main cycle late
+     - medium
+     - weight address one main cycle ahead, from a stream counter started by the header
+     - bench run ``workload`` (weights differ per beam and stream)
+   * - R4
+     - Entering reset clocks divided domains at the main rate before their resets arrive
+     - high
+     - clk_main reset sequencer, at least 8 cycles, dividers keep dividing 4 cycles, release in order main, half, qtr
+     - bench runs ``reset_short`` and ``reset_traffic``, each with a beat accepted at the first clk_qtr edge out of reset
+   * - R5
+     - Phase counter unknown after power-up
+     - high
+     - counter held at 3 during reset, enables forced on
+     - four-state Icarus run (``make fourstate``); bench run ``phase_align`` with resets of 8 to 11 cycles
+   * - R6
+     - LANES = 3 closed by the record timing
+     - medium
+     - one-gate record buffer per partition, merge at the bus rate
+     - bench run ``gates_128`` with every partition's records checked in order; synthesis of LANES = 3 not run (needs other macros)
+   * - R7
+     - Gate count or set change inside a dwell corrupts its sums
+     - medium
+     - both copied at the dwell's first pulse
+     - bench run ``change_in_dwell``
+   * - R8
+     - Dwell state lost by a reset or an over-long dwell
+     - medium
+     - dwell-open bit, pulses outside a dwell dropped and counted, dwell closed at 16 pulses
+     - bench runs ``reset_traffic`` and ``dwell_limits``
+   * - R9
+     - Top strip's cells have no supply path
+     - high
+     - vertical stripes over the strip join its rails to the TopMetal2 straps
+     - CI placement run's supply check; top ``grid`` and ``ir`` checks
+   * - R10
+     - Upper macros' outputs overload ``A_DOUT``
+     - medium
+     - standard-cell rows in every channel between macros
+     - partition ``electrical`` check; ``scripts/check_floorplan.py`` channel rows
+   * - R11
+     - Outline rule used an area that does not exist at freeze
+     - low
+     - partition sized from the synthesized area with scan times a recorded allowance
+     - partition utilization check on the routed partition (54 to 58%)
+   * - S1
+     - Configuration writes held until a pulse drains miss the next pulse, or are lost
+     - high
+     - weights written on arrival (the old pulse's reads are over); correction writes in a 16-entry queue, drained before the next pulse's first correction
+     - bench run ``config_after_end`` (16-entry correction packet right after an end beat, followed at once by the next pulse)
+   * - S2
+     - A new gate count overwrites the old one before the old dwell's last gate is sent
+     - high
+     - last-gate bit in the tag, from the gate's own dwell; the record carries it to the merge
+     - bench run ``dwell_boundary`` (dwell of one gate count followed at once by one of another)
+   * - S3
+     - Partition crossings closed without the clock difference that the top adds
+     - high
+     - source latency of 0 to 0.15 ns on both partition clock pins; top budget of 0.15 ns between them
+     - partition timing in both modes; flat timing of the top with the partitions' netlists and SPEF
+   * - S4
+     - Phase outputs pulse at 115 MHz while the block is in reset
+     - medium
+     - ``in_phase`` and ``out_phase`` held low while the gates are forced on
+     - bench run ``phase_align``

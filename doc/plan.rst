@@ -1,0 +1,340 @@
+Lambro-DBF plan
+===============
+
+Lambro-DBF is the digital beamformer of one antenna face of a short-range
+phased-array weather radar. It takes 32 complex streams (16 dual-polarized
+subarrays, 12-bit I/Q) from the downconverter, equalizes each stream, forms
+eight horizontal and vertical beam pairs, averages four snapshots per range
+gate, corrects each beam's polarization with a 2x2 complex matrix, and
+accumulates per-gate covariance sums over a dwell for the moment processor.
+It is built in IHP SG13G2 at 115 MHz as a top level (``lambro_dbf``) and
+four copies of one hardened partition (``beam_part``, ``u_beam0`` to
+``u_beam3``). What is seen at the ports is specified in ``doc/interface.rst``.
+This document gives the internal design, its budgets and the floorplan.
+
+Rates
+-----
+
+==================  ====================================================
+Item                Value
+==================  ====================================================
+clk_main            115 MHz (8.6957 ns), chip clock pin, south edge
+clk_half            57.5 MHz, clk_main gated on every second edge
+clk_qtr             28.75 MHz, clk_main gated on every fourth edge
+scan_clk            25 MHz, test pin, shift mode only
+Snapshot            32 streams in 16 beats, 64 main cycles
+Gate                4 snapshots, 256 main cycles or 64 clk_qtr cycles
+Pulse               1 to 128 gates
+Dwell               1 to 16 pulses
+Beams               2 x LANES per partition, 8 per chip at LANES = 1
+==================  ====================================================
+
+A snapshot every 64 main cycles is 1.80 MS/s per channel. The bus carries
+one beat on every clk_qtr cycle during a pulse, so the whole datapath runs
+at the bus rate and never stalls.
+
+Lanes
+-----
+
+The partition's size is set by its number of lanes (LANES), each of which
+forms two beams. The requirements plan two lanes and accept one to three,
+and ask for the count that comes nearest 18,000 placed cells per partition.
+The first synthesis of the full RTL gave the following (generic mapping
+without buffering, slow corner, before scan).
+
+======  ====================  ==========  ==============
+LANES   Cells per partition   Area (um2)  Beams per chip
+======  ====================  ==========  ==============
+1       26,400                382,000     8
+2       34,700                510,000     16
+======  ====================  ==========  ==============
+
+The lanes themselves are small (5,100 cells each). Most of the partition is
+the correction and covariance units and the record buffer, which serve two
+beams or four alike, so no lane count reaches the estimate. One lane comes
+nearest and also fits the 2:1 outline at 56% utilization with the 150 um
+side strip, where two lanes would need a partition about 2.2 mm tall. We
+therefore build LANES = 1, eight beams per chip. Three lanes would need
+larger macros and dwells of at least two pulses and were not synthesized.
+
+Units
+-----
+
+Top level:
+
+===================  ==========  =============================================
+Unit                 Clock       Job
+===================  ==========  =============================================
+``dbf_clocks``       clk_main    test clock mux, three clock gates, phase
+                                 counter, reset sequencer, phase outputs
+``dbf_deframer``     clk_qtr,    beat parsing, pulse framing, dwell state,
+                     clk_half    configuration packets, error counts, status
+                                 snapshot, serializer to one sample a half
+                                 cycle
+``dbf_equalizer``    clk_half    one complex multiplier, 32 coefficients
+``dbf_broadcast``    clk_half    one register copy of the sample, pulse and
+                                 configuration bus for each partition
+``dbf_merge``        clk_half,   reads the partitions' records in turn and
+                     clk_qtr     drives ``out_*``
+===================  ==========  =============================================
+
+Partition:
+
+===================  ==========  =============================================
+Unit                 Clock       Job
+===================  ==========  =============================================
+``bp_weights``       clk_main    512-word weight store, read every main cycle
+                                 during a pulse
+``bp_lane``          clk_main    complex multiply-accumulate, beam 2l in even
+                                 main cycles and 2l+1 in odd ones
+``bp_control``       clk_main,   stream, snapshot and gate counters, weight
+                     clk_half    address, gate tags
+``bp_averager``      clk_half    sums four snapshots of H and V per beam
+``bp_correct``       clk_half    2x2 complex correction per beam, one
+                                 time-shared complex multiplier, queue of
+                                 correction writes
+``bp_covariance``    clk_half    read-modify-write of the covariance sums,
+                                 record buffer for the merge
+===================  ==========  =============================================
+
+We keep the dwell state (dwell-open bit, pulse counter, the copied gate count
+and steering set) in the deframer rather than in each partition. All four
+partitions see the same pulses, so one copy is enough, the status word is
+built where the counts are, and a dropped pulse never reaches the
+partitions.
+
+Word widths
+-----------
+
+Growth follows the rule of *Radar Signal Processor Architecture*, chapter
+13, section 13.6: a dot product of N terms of M-bit operands needs up to
+2M + log2 N bits. A complex product costs four real multiplies and two
+adds (section 13.4.1 of the same chapter), and its sum of two products adds
+one bit.
+
+================================  ======  ==========================================
+Point                             Bits    Derivation
+================================  ======  ==========================================
+Input sample, equalized sample    12      bus format, saturated after the equalizer
+Weight                            12      one complex weight per lane and beam
+Complex product                   25      12 + 12 + 1
+Beam sum, 16 streams              29      25 + log2 16
+Gate sum, 4 snapshots             31      29 + log2 4
+Correction input                  16      round at bit 15, saturate
+Correction coefficient            16      2 integer and 14 fraction bits
+Corrected H' and V'               14      round at bit 16, saturate to +-8191
+Covariance term                   28      2 x 8191^2 < 2^27 plus sign
+Covariance sum, 16 pulses         32      16 x 134,184,962 < 2^31
+================================  ======  ==========================================
+
+The two requantization points are chosen so that full-scale inputs with unit
+weights (about 2^11 x 2^11 x 16 x 4 = 2^28) keep their top bits through the
+correction, and the 32-bit sums cannot overflow at the longest dwell. The
+corrected values saturate symmetrically (to +-8191, not -8192), so the
+largest term is 2 x 8191^2 = 134,184,962 and 16 of them sum to
+2,146,959,392, just below 2^31 - 1 = 2,147,483,647. A 17th term would wrap,
+so the deframer closes every dwell at 16 pulses.
+
+Pipeline and latency
+--------------------
+
+The top deserializes each beat into two samples on consecutive half cycles,
+equalizes them and registers one copy of each for every partition. In the
+partition, a clk_main register captures the sample in the middle of its half
+cycle, and each lane multiplies it by its even beam's weight in the first
+main cycle and by its odd beam's in the second.
+
+An input beat must reach a beam accumulator within 10 half cycles. The later
+sample of a beat (stream 2k+1) is the longer one:
+
+==================================  ===========
+Stage                               Half cycles
+==================================  ===========
+Input register and deframer         1
+Serializer                          1
+Equalizer                           2
+Broadcast copy                      1
+Partition sample register           0.5
+Lane multiplier (two stages)        1
+Accumulate, odd beam                1
+Total                               7.5
+==================================  ===========
+
+The 2.5 half cycles left are the reserve for timing fixes.
+
+Weight read
+-----------
+
+The weight macro has 6.48 ns of clock-to-output at the slow corner, so its
+output goes straight to the lane's weight register, with no logic between,
+and that register is placed at the macro pins. The weight address therefore
+runs one main cycle ahead of the sample. It is built from a stream counter
+that ``bcast_start`` starts two half cycles before stream 0, so the even
+beam's weight is in its register in the same main cycle as the sample.
+
+For a sample shown by the broadcast register from main edge m0 (a clk_half
+edge):
+
+========  ================================================================
+Edge      Event
+========  ================================================================
+m0        weight macro clocked with address (s, 0)
+m1        sample register takes the sample; weight register holds w(s, 0);
+          macro clocked with (s, 1)
+m2        products of the even beam; weight register holds w(s, 1)
+m3        complex product of the even beam; products of the odd beam
+m4        even accumulator updated; complex product of the odd beam
+m5        odd accumulator updated
+m6        the averager (clk_half) takes both accumulators after streams 15
+          and 31
+========  ================================================================
+
+Gate tags and draining
+----------------------
+
+The end beat of one pulse and the header of the next can arrive 4 half cycles
+apart, while the last gate of the pulse still needs about 20 half cycles of
+correction and covariance. Each gate therefore carries a tag {steering set,
+gate, first pulse, last pulse, last gate} from the averager to the record
+buffer. The last-gate bit is set from the gate count of the gate's own dwell,
+so the merge ends each dwell after its own last gate even when the next
+dwell has a different gate count.
+
+Weight writes need no wait. Configuration beats travel the same pipeline as
+samples and arrive behind the previous pulse's last sample, whose weight
+reads are already over, and ahead of the next header. Correction writes do
+wait. They enter a 16-entry queue and are written once the last gate of the
+previous pulse has been corrected. At most about 10 beats can arrive during
+that drain, and the next pulse's first correction comes at least 128 half
+cycles after its header, so the queue never overflows and is always empty in
+time.
+
+Memories
+--------
+
+==============  ===================================  =========  ==============================
+Instance        Kit macro                            Clock      Address
+==============  ===================================  =========  ==============================
+weights         RM_IHPSG13_1P_512x64_c2_bm_bist      clk_main   {set, stream, phase}
+correction      RM_IHPSG13_1P_64x64_c2_bm_bist       clk_half   {beam, set, row}
+accumulator A   RM_IHPSG13_1P_1024x64_c2_bm_bist     clk_half   {beam, gate, word}
+accumulator B   RM_IHPSG13_1P_1024x64_c2_bm_bist     clk_half   {beam, gate, word}
+==============  ===================================  =========  ==============================
+
+Accumulator A holds {PV, PH} and X. Accumulator B holds R and the previous
+pulse's H'. Each (beam, gate) update is two reads and two writes in each
+macro, 16 accesses per macro in the 128 half cycles of a gate. The 1024-word
+macros cannot cycle at 115 MHz, so they stay on clk_half and are disabled
+while their domain is in reset. The kit has no 512x48 macro, so the weight
+store masks off the top 16 bits of a 512x64. Every wrapper ties the BIST pins
+and sets ``A_DLY`` high.
+
+On the last pulse of a dwell the final sums of a gate also go into a one-gate
+record buffer (six words). The merge reads the four partitions' buffers in
+turn, 24 words in 24 of the gate's 64 clk_qtr cycles, so a buffer is always
+empty before the next gate's record is ready.
+
+Clocks and reset
+----------------
+
+A clock mux at the root selects ``scan_clk`` when ``test_mode`` is high. Three
+clock gates of one kind (``sg13g2_slgcp_1``) follow it: one always enabled,
+one on every second edge and one on every fourth. The three clocks are
+edge-aligned by construction and track over corners. In shift mode the test
+enables pass ``scan_clk`` to every flop. The constraints create clk_half and
+clk_qtr as generated clocks on the gate outputs. Every crossing among the
+functional clocks is a plain synchronous path, timed with no multicycle or
+false path. A clk_half to clk_main path, like a clk_qtr to clk_half one, gets
+one period of the faster clock.
+
+The reset sequencer samples ``rst_n`` on clk_main, stretches any low level to
+at least eight main cycles, and drives the three domain resets from clk_main
+registers, so they are timed as one-main-period paths. The dividers keep
+dividing for four main cycles so that each domain takes its reset on its own
+edges, then the phase counter is held at 3 and the gate enables are forced
+on. A counter loaded with a constant while ``rst_n`` is low makes every clock
+known in a four-state simulation. The domains leave reset in the order main,
+half, qtr, each in the main cycle before an edge of its own clock. The edge
+table is in ``doc/interface.rst``.
+
+Clock budgets
+-------------
+
+Insertion delay is at most 5.1 ns from the block clock pin for each
+functional clock. Skew is at most 0.8 ns within each domain and between
+clk_main and each divided clock at crossing registers, both measured flat.
+We share these between the levels. The top's branches to one partition's
+``clk_main`` and ``clk_half`` pins may differ by up to 0.15 ns, and the
+partition is hardened with 0 to 0.15 ns of source latency on each clock pin,
+so its own crossings close at both corners whatever the top's branches do.
+Its own skew must then stay within 0.65 ns.
+
+Partition port budgets
+----------------------
+
+The budgets at the partition boundary are our own and are carried by its
+constraints. They assume the broadcast registers are placed under each
+partition and the reset and merge registers in the top strip.
+
+==============================  ========  ============  ==============================
+Ports                           Clock     Input/output  Budget (ns, min and max)
+==============================  ========  ============  ==============================
+``bcast_*``, ``cfg_*``,         clk_half  in            0.5, 3.5
+``rec_req``
+``half_phase``, ``rst_*``       clk_main  in            0.5, 4.0
+``rec_*``                       clk_half  out           0.0, 8.0
+``scan_in``, ``scan_en``        scan_clk  in            0.0, 8.0 (20% of 40 ns)
+``scan_out``                    scan_clk  out           0.0, 8.0
+==============================  ========  ============  ==============================
+
+A ``bcast_sample`` bit is captured by a clk_main register one main period
+after its clk_half launch, so 3.5 ns outside leaves about 4.9 ns inside for
+the wire to the lanes and the register's setup. The phase outputs of the top
+carry the same 4.3 ns budget as ``rst_n``.
+
+Scan
+----
+
+Full scan with the clock gates' test enables. Each chain stays inside one
+functional domain, so shift hold sees the skew of one tree only.
+
+=========  ============================  ============
+Chain      Domain                        Scan ports
+=========  ============================  ============
+0          top clk_main                  ``scan_in[0]``
+1          top clk_half                  ``scan_in[1]``
+2          top clk_qtr                   ``scan_in[2]``
+3 + 2p     ``u_beamp`` clk_main          ``scan_in[3+2p]``
+4 + 2p     ``u_beamp`` clk_half          ``scan_in[4+2p]``
+=========  ============================  ============
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The four partitions stand in a row along
+the north edge, 25 um apart, and the top logic is a strip along the south
+edge. Data enters at the southwest corner, flows east along the strip, rises
+into each partition at its south edge, and the records return to the strip
+and leave at the southeast corner.
+
+In each partition the four macros form a column along the north edge, all
+with their pins facing south, with the weight macro lowest so that its pins
+face the lanes. The lanes and the averager fill the south part. The
+correction and covariance logic sits in the 150 um side strip and in the
+channels beside their macros. Every channel between macros gets standard-cell
+rows as well as tracks, because an upper macro's outputs must be buffered
+within about 300 um of their pins (``A_DOUT`` allows 64 fF at 0.173 fF/um)
+and its tied pins need tie cells close by. All partition pins are on the
+south edge, with the clock pins at its middle.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+(horizontal) and TopMetal1 (vertical), with Metal5 straps across each
+macro's Metal4 supply pins and supply pins on TopMetal1. The top routes
+signals up to TopMetal1 and carries power on horizontal TopMetal2 straps,
+which meet the partitions' TopMetal1 pins by TopVia2. The strip's rows run
+parallel to those straps, so the strip also gets vertical stripes that join
+its rails to the TopMetal2 straps. The 3% static IR-drop limit is shared,
+1.5% inside a partition and 1.5% at the top.

@@ -1,0 +1,69 @@
+# Beam partition, hardened once and placed four times
+include = "signoff/beam_part.limits.toml"
+design = "designs/beam_part.json"
+patience = 2
+
+[files]
+synth = "build/beam_part/1_synth.v"
+odb = "build/beam_part/6_final.odb"
+gds = "build/beam_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/beam_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beam_part_shift.sdc"]
+
+# Inputs from the top's broadcast registers placed under the partition
+[[timing.port]]
+name = ["bcast_*", "cfg_*", "rec_req"]
+modes = ["func"]
+input_ns = [0.5, 3.5]
+driver = "sg13g2_buf_4"
+
+# Resets and phase from clk_main registers in the top strip
+[[timing.port]]
+name = ["half_phase", "rst_main_n", "rst_half_n"]
+modes = ["func"]
+input_ns = [0.5, 4.0]
+driver = "sg13g2_buf_4"
+
+# Record outputs to the merge registers in the top strip
+[[timing.port]]
+name = ["rec_*"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk_main", "clk_half"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
