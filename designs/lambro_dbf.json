@@ -66,6 +66,7 @@
   "spec": "doc/interface.rst",
   "model": "model/lambro_model.py",
   "macros": [
+    "beam_part",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"

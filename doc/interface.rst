@@ -80,7 +80,8 @@ clk_half edges S+11+2k.
 Reset clears the pulse and dwell state, the configuration packet state, the
 status counters and every valid bit. It sets every equalizer coefficient to
 unity, the gate count to 128 and the steering set to 0. The contents of the
-weight, correction and accumulator memories survive reset. A dwell that was
+weight, correction and accumulator memories survive reset. Correction
+writes still waiting in a partition and records not yet sent are lost. A dwell that was
 open when reset came is lost, and its pulses that follow are dropped and
 counted (see `Dwells`_).
 
@@ -176,7 +177,12 @@ Rules for configuration:
 - A config beat inside a pulse is a protocol error (see `Errors`_); nothing is
   written.
 - A write to an address outside the target's range, a gate count of 0 or
-  over 128, or target 3, is a configuration error and writes nothing.
+  over 128 (bits 7:0 of the data), or target 3, is a configuration error
+  and writes nothing. Each such item counts one error. The address never
+  wraps, so every item after the end of the range is an error too.
+- A packet with partition mask 0 writes nothing and is not an error.
+- A header or sample beat inside a packet counts one protocol error, closes
+  the packet, and is then taken as it stands.
 
 Signal processing
 -----------------
@@ -234,8 +240,11 @@ Bits     Field
 63:56    configuration errors since the previous status word
 =======  ==============================================================
 
-Counters saturate at 255 and clear when the status word is sent. Other bits
-are zero.
+Counters saturate at 255. They count events up to and including the first
+beat after the dwell's last sample (normally its end beat), which copies
+them into the dwell's status word and clears them. Bit 16 is set only when
+the 16-pulse limit closed the dwell, not when the 16th header already had
+its last bit. Other bits are zero.
 
 Dwells
 ------
@@ -244,7 +253,8 @@ A dwell opens with a first-pulse header and closes after its last pulse.
 The following cases have a fixed outcome.
 
 - A pulse whose header is not a first pulse, while no dwell is open, is
-  dropped and counted in the next status word.
+  dropped and counted in the next status word. It is framed with the gate
+  count register (64 x G sample beats).
 - The 16th pulse of a dwell closes it as if its header had the last bit set,
   and the status word shows bit 16. A 17th pulse without the first bit is
   then dropped and counted.
@@ -265,8 +275,9 @@ gates.
 - Inside a pulse, a beat that is not a sample, or a missing beat
   (``in_valid`` low), stands as a zero sample pair and counts a protocol
   error.
-- After the pulse's last sample the next beat should be an end beat. Any other
-  beat counts a protocol error and is then taken as it stands.
+- After the pulse's last sample the next beat should be an end beat. Idle
+  cycles before it are allowed. Any other beat counts a protocol error and
+  is then taken as it stands, so a sample beat there counts two.
 - Between pulses, a sample beat or a lone end beat counts a protocol error.
 
 Partition ports

@@ -1,0 +1,6 @@
+# Partition settings that route signals on TopMetal1, above the partition's limit
+export DESIGN = beam_part
+export MACRO_HALO = 10
+export MAX_LAYER = TopMetal1
+export SCAN_DOMAINS = clk_main:clk_main clk_half:clk_half
+export SCAN_CHAINS = clk_main:0 clk_half:1
