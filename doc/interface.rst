@@ -81,7 +81,9 @@ Reset clears the pulse and dwell state, the configuration packet state, the
 status counters and every valid bit. It sets every equalizer coefficient to
 unity, the gate count to 128 and the steering set to 0. The contents of the
 weight, correction and accumulator memories survive reset. Correction
-writes still waiting in a partition and records not yet sent are lost. A dwell that was
+writes still waiting in a partition and records not yet sent are lost. A
+reset during a dwell's last pulse therefore ends its output part-way:
+records already sent stay sent, and no status word follows. A dwell that was
 open when reset came is lost, and its pulses that follow are dropped and
 counted (see `Dwells`_).
 
@@ -211,8 +213,9 @@ A dwell is therefore closed at 16 pulses (see `Dwells`_).
 Output records
 --------------
 
-After the last pulse of a dwell, one record of three words is sent for every
-gate and beam, gate by gate, and within a gate for beams 0 to 7 in order
+On the last pulse of a dwell, one record of three words is sent for every
+gate and beam, gate by gate as each gate's final sums are ready (so the
+readout runs alongside the pulse, about 30 half cycles behind it), and within a gate for beams 0 to 7 in order
 (beam ``2p + b`` is beam b of ``u_beamp``). The dwell ends with one status
 word, marked by ``out_last``. Words leave at most one per clk_qtr cycle, and a
 gate's 24 words take 24 of its 64 cycles.

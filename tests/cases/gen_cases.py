@@ -62,6 +62,8 @@ class Case:
         self.qtr_cycles += cycles
 
     def reset(self, length, delay=0):
+        """The model has no latency, so keep a reset clear of correction
+        writes still queued and of records of a dwell's last pulse."""
         self.model.reset()
         self.ops.append((OP_RESET << 60) | (delay << 16) | length)
         self.reset_cycles += delay + length + 16
@@ -204,6 +206,22 @@ def reset_traffic():
     case.random_equalizer()
     case.gates_and_set(3, 2)
     case.dwell(2, 3)
+    case.drain()
+
+    # Reset around the end of a middle pulse, then new matrices and a dwell
+    # at once. The cut dwell is lost and the new writes must not wait for
+    # its last gate.
+    rng = case.rng
+    for delay in (3, 9, 15):
+        case.gates_and_set(1, 2)
+        case.pulse(True, False, 1)
+        case.pulse(False, False, 1, end=False)
+        case.reset(8, delay=delay)
+        case.gates_and_set(1, 2)
+        for part in range(4):
+            case.beam_correction(part, delay % 2, 2, [rng.getrandbits(32) for _ in range(4)])
+        case.dwell(2, 1)
+        case.drain()
     return case
 
 
@@ -318,6 +336,14 @@ def config_in_pulse():
     # counters stop at 255
     nothing = {index: (0, SAMPLE, 0) for index in range(128)}
     case.dwell(3, 2, changes=nothing)
+
+    # Correction packets straight after a last sample, with no end beat. That
+    # pulse's last gate still takes the old matrices.
+    rng = case.rng
+    case.pulse(True, False, 2, end=False)
+    for part in range(4):
+        case.beam_correction(part, part % 2, 0, [rng.getrandbits(32) for _ in range(4)])
+    case.pulse(False, True, 2)
     return case
 
 
