@@ -11,12 +11,12 @@ ci-model:
 
 # Specification, bench and mutants at both levels
 ci-function:
-	signoff run signoff/lambro_dbf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/lambro_dbf
-	signoff run signoff/beam_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/beam_part
+	signoff run signoff/lambro_dbf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/lambro_dbf
+	signoff run signoff/beam_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/beam_part
 
 # Constraints of both levels: the placed partition, the top's synthesized netlist
 ci-early: ci-flow synth-lambro_dbf
-	signoff run signoff/beam_part.toml -j $(SIGNOFF_JOBS) --early build/beam_part/3_place.odb --out build/ci/beam_part.early
+	signoff run signoff/beam_part.toml -j $(SIGNOFF_JOBS) --early build/beam_part/4_place.odb --out build/ci/beam_part.early
 	signoff run signoff/lambro_dbf.toml -j $(SIGNOFF_JOBS) --early build/lambro_dbf/1_synth.v --out build/ci/lambro_dbf.early
 
 fourstate:

@@ -53,6 +53,32 @@ modes = ["shift"]
 output_ns = [0.0, 8.0]
 load_ff = 10.0
 
+# Scan ports in functional mode carry no data; 20% of their chain's period
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 1.74]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 1.74]
+load_ff = 10.0
+
+# Functional ports in shift mode, 20% of the shift period
+[[timing.port]]
+name = ["bcast_*", "cfg_*", "rec_req", "half_phase", "rst_main_n", "rst_half_n"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rec_valid", "rec_last", "rec_data"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

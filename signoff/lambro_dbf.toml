@@ -33,6 +33,28 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
+# Scan ports in functional mode carry no data; 20% of their chain's period
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 1.74]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 1.74]
+
+# Functional ports in shift mode, 20% of the shift period
+[[timing.port]]
+name = ["in_data", "in_type", "in_valid", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["out_data", "out_valid", "out_last", "in_phase", "out_phase"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

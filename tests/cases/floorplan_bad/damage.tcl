@@ -11,7 +11,9 @@ place_pin -pin_name clk_main -layer Metal4 -pin_size {0.2 0.8} -force_to_die_bou
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        $inst setPlacementStatus PLACED
         $inst setOrient MX
+        $inst setPlacementStatus FIRM
     }
 }
 write_db build/floorplan_bad/4_place.odb

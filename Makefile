@@ -1,0 +1,47 @@
+# Lambro-DBF physical design: synthesis to placement for both levels
+LEVELS := beam_part lambro_dbf
+STAGES := synth floorplan pdn place
+THREADS ?= 8
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=$(1) $(2)
+OPENROAD_PYTHON := PYTHONPATH=flow openroad -python -exit
+
+.DEFAULT_GOAL := all
+.PHONY: all ci-flow check-floorplan check-floorplan-bad abstract-beam_part \
+    $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) $(addprefix check-floorplan-,$(LEVELS))
+
+all: place-beam_part place-lambro_dbf
+
+# Stages of each level, in order; each reruns only when its inputs change
+$(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))):
+	+@$(call FLOW,$(lastword $(subst -, ,$@)),$(firstword $(subst -, ,$@)))
+
+abstract-beam_part:
+	+@$(call FLOW,beam_part,abstract)
+
+# The top places the partition by its abstract from the placed partition
+floorplan-lambro_dbf pdn-lambro_dbf place-lambro_dbf: abstract-beam_part
+
+# CI: the partition through placement, with its fatal checks
+ci-flow:
+	+@$(MAKE) --no-print-directory place-beam_part
+
+# Floorplan and scan targets on a placed level
+check-floorplan: check-floorplan-beam_part
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: place-%
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py build/$*/4_place.odb flow/$*.mk build/$*/reports/2_floorplan/derivation.json
+
+# The check must fail on a damaged copy of the placed partition
+check-floorplan-bad: place-beam_part
+	@mkdir -p build/floorplan_bad
+	openroad -exit -no_splash tests/cases/floorplan_bad/damage.tcl
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py build/floorplan_bad/4_place.odb \
+	    tests/cases/floorplan_bad/beam_part.mk build/beam_part/reports/2_floorplan/derivation.json \
+	    > build/floorplan_bad/check.log 2>&1
+	@for fault in "clk_main is on the north edge" "max signal layer" "faces north"; do \
+	    grep -q "$$fault" build/floorplan_bad/check.log || { cat build/floorplan_bad/check.log; \
+	        echo "check_floorplan.py missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan.py failed on the damaged partition, as it must"
+
+include $(wildcard mk/*.mk)

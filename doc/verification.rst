@@ -1,0 +1,94 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench
+(``tb/lambro_dbf_tb.sv``) against a bit-exact reference model
+(``model/lambro_model.py``). Both were written from ``doc/interface.rst``
+without reading the RTL. The model turns a list of input beats, idle cycles
+and resets into the exact sequence of output words, and
+``tests/cases/gen_cases.py`` writes each run's input beats and expected
+words to ``tests/cases/``. The bench drives the beats as the downconverter
+would, one per clk_qtr cycle, and compares every output word in order.
+
+The sign-off command builds the bench with Verilator and runs it on the RTL
+(``bench``), collects coverage and draws mutants. The partition has no bench
+of its own and is tested in place, through all four copies.
+
+Runs
+----
+
+=====================  ==================================================================
+Run                    What it covers
+=====================  ==================================================================
+``workload``           a sustained three-pulse dwell, all partitions with their own
+                       weights per beam and stream; prints ``snapshot_cycles``
+``reset_short``        a one-cycle reset, then a header sampled at the first clk_qtr
+                       edge out of reset
+``reset_traffic``      reset inside a pulse of an open dwell, a dropped pulse, a new dwell;
+                       resets shortly after a middle pulse's last sample
+``phase_align``        bus aligned to ``in_phase`` only, resets of 8 to 11 cycles,
+                       ``in_phase`` low while the gates are forced on
+``dwell_boundary``     a dwell's last pulse followed at once by the next dwell's first
+                       pulse with another set and gate count; late end beats
+``config_after_end``   weight, correction and equalizer writes right after an end beat,
+                       a 36-entry correction packet, the next pulse at once
+``config_in_pulse``    configuration beats inside a pulse, correction packets straight
+                       after a last sample
+``gates_1``            one gate per pulse, sums one step from a rounding threshold
+``gates_128``          128 gates, every partition's records in order
+``dwell_limits``       dwells of one and 16 pulses and a 17th pulse, at full scale
+``change_in_dwell``    gate count and set written inside a dwell
+=====================  ==================================================================
+
+Other checks of our own:
+
+- ``tests/test_model.py`` holds the model to hand-computed examples.
+- ``scripts/fourstate.py`` runs the RTL in Icarus from reset with every
+  register unknown and fails if ``out_valid``, ``out_last``, ``in_phase`` or
+  ``out_phase`` is unknown after release. Without a reset it fails, as it
+  must (``make fourstate-bad``).
+
+Results
+-------
+
+Measured by ``signoff run --only lock,design,bench,coverage,mutants`` at
+commit ``bd674b2``. All 11 runs pass at both levels.
+
+==============  =======  ========  ==================  ================  ===========
+Level           Lines    Branches  Mutants, all        Mutants, control  Survivors
+==============  =======  ========  ==================  ================  ===========
+``beam_part``   100%     100%      26 of 30            18 of 20          6
+``lambro_dbf``  100%     100%      28 of 30            20 of 20          2
+==============  =======  ========  ==================  ================  ===========
+
+Each survivor was worked through the RTL and run against four directed runs
+and 38 random legal-traffic runs, which catch mutants that the bench already
+kills. None of the survivors changed an output there. We believe none of them
+can change an output that the specification defines, but this rests on
+reasoning and simulation, not on a proof.
+
+==========  ===========================================  ==============================================
+Mutant      Change                                       Why no output changes
+==========  ===========================================  ==============================================
+1           ``bp_control`` read count bit 10 inverted    only bits 4:0 and 3:0 and odd counts are used
+22, 97      ``bp_control`` running stuck or inverted     extra weight reads outside pulses (power only)
+15          ``pulse_end`` not reset                      differs only in the first clk_half edge of a
+                                                         reset, which always lasts longer
+17          clock of one record-word gate inverted       capture half a cycle early from a stable value
+103, 19     record word loaded on every pulse or step    the last load is unchanged and read in time
+11          correction store read during a write         writes never drain while a gate is corrected
+==========  ===========================================  ==============================================
+
+Known weaknesses
+----------------
+
+- The model has no timing. A reset is placed by the generator only where no
+  correction write is queued and no record of a last pulse is in flight, so a
+  reset during a last pulse (records partly sent, no status word) is not
+  compared against the model.
+- The correction queue holds its writes until the previous pulse's last gate
+  has been corrected. A scratch copy of the RTL that starts this hold three
+  half cycles late is caught by ``config_in_pulse``, one that starts it one
+  half cycle late is not, so the hold's margin is about two half cycles.
+- The input-to-accumulator latency (at most 10 half cycles) is met by
+  construction (``doc/plan.rst``) and is not measured by a test.

@@ -1,0 +1,32 @@
+# Beam partition, hardened once and placed four times at the top
+export DESIGN = beam_part
+export MACRO_SIZES = 512x64 64x64 1024x64
+
+# Synthesis
+export CLOCK_PERIOD_PS = 8695.6
+export SYNTH_KEEP_HIERARCHY = bp_correct bp_covariance
+export SYNTH_BLACKBOXES =
+
+# Floorplan, sized from the synthesized area with scan
+export CORE_UTILIZATION = 0.56
+export AREA_ALLOWANCE = 1.15
+export SIDE_STRIP = 150
+export MACRO_HALO = 10
+export CHANNEL_MINIMUM = 50
+export CHANNEL_MODULES = u_correct u_covariance -
+export REGION_DENSITY = 0.68
+export SOUTH_MINIMUM = 40
+export CORE_MARGIN = 4
+export PIN_LAYER = Metal4
+export PIN_PITCH = 1.92
+export MIN_LAYER = Metal2
+export MAX_LAYER = Metal5
+
+# Power grid
+export GRID = partition
+
+# Placement
+export PLACE_DENSITY = 0.62
+export FREED_PINS = scan_en test_mode
+export SCAN_DOMAINS = clk_main:clk_main clk_half:clk_half
+export SCAN_CHAINS = clk_main:0 clk_half:1

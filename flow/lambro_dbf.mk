@@ -1,0 +1,31 @@
+# Top level with four hardened beam partitions
+export DESIGN = lambro_dbf
+export MACRO_SIZES =
+export PARTITION = beam_part
+
+# Synthesis, with the partition read as a black box
+export CLOCK_PERIOD_PS = 8695.6
+export SYNTH_KEEP_HIERARCHY = dbf_broadcast
+export SYNTH_BLACKBOXES = beam_part
+
+# Floorplan, partitions along the north edge and our logic in a south strip
+export CORE_UTILIZATION = 0.56
+export AREA_ALLOWANCE = 1.15
+export PARTITION_SPACING = 25
+export STRIP_MINIMUM = 200
+export CORE_MARGIN = 10
+export PIN_LAYER = Metal4
+export SIDE_PIN_LAYER = Metal3
+export PIN_PITCH = 1.92
+export SIDE_PIN_PITCH = 0.84
+export MIN_LAYER = Metal2
+export MAX_LAYER = TopMetal1
+
+# Power grid
+export GRID = top
+
+# Placement
+export PLACE_DENSITY = 0.62
+export FREED_PINS = scan_en test_mode
+export SCAN_DOMAINS = clk_main:u_clocks/u_gate_main/u_cell clk_half:u_clocks/u_gate_half/u_cell clk_qtr:u_clocks/u_gate_qtr/u_cell
+export SCAN_CHAINS = clk_main:0 clk_half:1 clk_qtr:2

@@ -1,0 +1,73 @@
+# OpenROAD session for the Python stages
+import os
+import sys
+import time
+
+import openroad
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    """Run one Tcl command and raise on its error, which evalTclString would only print."""
+    status = design.evalTclString("set ::flow_status [catch {%s} ::flow_result]" % command)
+    result = design.evalTclString("set ::flow_result")
+    if status != "0":
+        raise RuntimeError(f"{command.splitlines()[0]}: {result}")
+    return result
+
+
+def setting(name, default=None, kind=str):
+    value = os.environ.get(name, "")
+    if value == "":
+        if default is None:
+            sys.exit(f"setting {name} is missing")
+        return default
+    return kind(value)
+
+
+def block():
+    return design.getBlock()
+
+
+def dbu():
+    return openroad.get_db_tech().getDbUnitsPerMicron()
+
+
+def to_dbu(microns):
+    return int(round(microns * dbu()))
+
+
+def to_um(value):
+    return value / dbu()
+
+
+def plain_name(name):
+    """Instance names from a flattened netlist keep their escapes in the database."""
+    return name.replace("\\", "")
+
+
+def start(stage):
+    """Common start of a stage: libraries, threads and the stage's report folder."""
+    reports = os.path.join(setting("OUT"), "reports", stage)
+    os.makedirs(reports, exist_ok=True)
+    tcl("source flow/load.tcl")
+    tcl(f"set_thread_count {setting('THREADS', 4, int)}")
+    return reports
+
+
+class Clock:
+    """Run time of each step of a stage, written beside its reports."""
+
+    def __init__(self, reports):
+        self.path = os.path.join(reports, "steps.txt")
+        self.last = time.time()
+        open(self.path, "w").close()
+
+    def lap(self, label):
+        now = time.time()
+        with open(self.path, "a") as handle:
+            handle.write(f"{label:24} {now - self.last:7.1f} s\n")
+        self.last = now

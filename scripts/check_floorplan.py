@@ -1,0 +1,279 @@
+# Floorplan and scan targets of a placed level (openroad -python -exit
+# check_floorplan.py DATABASE SETTINGS DERIVATION); any miss fails
+import json
+import os
+import re
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+
+import odb
+
+import scan
+
+UTILIZATION_RANGE = (0.54, 0.58)
+CLOCK_CENTRE_TOLERANCE = 0.05
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def name(inst):
+    return inst.getName().replace("\\", "")
+
+
+def pin_box(bterm):
+    pins = list(bterm.getBPins())
+    return pins[0].getBBox() if pins else None
+
+
+def edge(box, die):
+    if box.yMin() <= die.yMin():
+        return "south"
+    if box.yMax() >= die.yMax():
+        return "north"
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    return "inside"
+
+
+def through_buffers(net):
+    """Ports and cell inputs that a net reaches, looking through buffers."""
+    ports, loads, todo = set(), [], [net]
+    while todo:
+        current = todo.pop()
+        ports.update(bterm.getName() for bterm in current.getBTerms())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster().getName()
+            if master.startswith("sg13g2_buf_"):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    todo.append(output)
+            else:
+                loads.append(iterm)
+    return ports, loads
+
+
+class Check:
+    def __init__(self, database, settings, derivation):
+        self.block = database.getChip().getBlock()
+        self.tech = database.getTech()
+        self.units = self.tech.getDbUnitsPerMicron()
+        self.settings = settings
+        self.derivation = derivation
+        self.level = settings["DESIGN"]
+        self.misses = []
+        self.die = self.block.getDieArea()
+
+    def miss(self, message):
+        self.misses.append(message)
+        print(f"MISS {message}")
+
+    def note(self, message):
+        print(f"ok   {message}")
+
+    def um(self, value):
+        return value / self.units
+
+    def macros(self):
+        return [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
+
+    def utilization(self):
+        area = sum(self.um(inst.getMaster().getWidth()) * self.um(inst.getMaster().getHeight())
+                   for inst in self.block.getInsts() if not inst.getMaster().isBlock())
+        core = self.block.getCoreArea()
+        blocked = 0.0
+        for inst in self.macros():
+            box = inst.getBBox()
+            halo = inst.getHalo()
+            extra = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo else (0, 0, 0, 0)
+            x0, y0 = max(box.xMin() - extra[0], core.xMin()), max(box.yMin() - extra[1], core.yMin())
+            x1, y1 = min(box.xMax() + extra[2], core.xMax()), min(box.yMax() + extra[3], core.yMax())
+            blocked += self.um(max(0, x1 - x0)) * self.um(max(0, y1 - y0))
+        free = self.um(core.dx()) * self.um(core.dy()) - blocked
+        placed = area / free
+        planned = self.derivation["utilization_with_allowance"]
+        low, high = UTILIZATION_RANGE
+        if self.level == "beam_part" and not low <= planned <= high:
+            self.miss(f"planned utilization {planned:.3f} is outside {low}..{high}")
+        else:
+            self.note(f"planned utilization {planned:.3f}")
+        print(f"     placed utilization {placed:.4f} ({area:.0f} um2 of {free:.0f} um2 free)")
+
+    def keep_outs(self):
+        rows = [row.getBBox() for row in self.block.getRows()]
+        minimum = float(self.settings.get("MACRO_HALO", "0") or 0) * self.units
+        for inst in self.macros():
+            halo = inst.getHalo()
+            if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < minimum \
+                    or max(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) == 0:
+                self.miss(f"{name(inst)} has no keep-out of {minimum / self.units} um")
+                continue
+            box = inst.getBBox()
+            x0, y0 = box.xMin() - halo.xMin(), box.yMin() - halo.yMin()
+            x1, y1 = box.xMax() + halo.xMax(), box.yMax() + halo.yMax()
+            if any(r.xMin() < x1 and x0 < r.xMax() and r.yMin() < y1 and y0 < r.yMax() for r in rows):
+                self.miss(f"rows reach into the keep-out of {name(inst)}")
+            else:
+                self.note(f"keep-out around {name(inst)}")
+
+    def channels(self):
+        rows = [row.getBBox() for row in self.block.getRows()]
+        column = sorted(self.macros(), key=lambda inst: inst.getBBox().yMin())
+        for lower, upper in zip(column, column[1:]):
+            bottom, top = lower.getBBox().yMax(), upper.getBBox().yMin()
+            inside = [r for r in rows if bottom <= r.yMin() and r.yMax() <= top]
+            if not inside:
+                self.miss(f"no rows in the channel between {name(lower)} and {name(upper)}")
+            else:
+                self.note(f"{len(inside)} row segments between {name(lower)} and {name(upper)}")
+
+    def orientation(self):
+        for inst in self.macros():
+            box = inst.getBBox()
+            signal = [iterm.getBBox() for iterm in inst.getITerms()
+                      if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getMPins()]
+            if signal and all(pin.yMin() == box.yMin() for pin in signal):
+                self.note(f"{name(inst)} ({inst.getOrient()}) has its pins south")
+            else:
+                faces = "north" if signal and all(pin.yMax() == box.yMax() for pin in signal) else "elsewhere"
+                self.miss(f"{name(inst)} ({inst.getOrient()}) faces {faces}, not south")
+
+    def pins(self):
+        before = len(self.misses)
+        sides = {}
+        boxes = {}
+        for bterm in self.block.getBTerms():
+            if bterm.getSigType() != "SIGNAL":
+                continue
+            box = pin_box(bterm)
+            if box is None:
+                self.miss(f"{bterm.getName()} is not placed")
+                continue
+            sides[bterm.getName()] = edge(box, self.die)
+            boxes[bterm.getName()] = box
+        centre = (self.die.xMin() + self.die.xMax()) / 2
+        tolerance = CLOCK_CENTRE_TOLERANCE * self.die.dx()
+
+        def expect(pattern, side):
+            for pin, found in sorted(sides.items()):
+                if re.fullmatch(pattern, pin) and found != side:
+                    self.miss(f"{pin} is on the {found} edge, not the {side}")
+
+        def near_centre(pin):
+            if pin in boxes and abs(boxes[pin].xCenter() - centre) > tolerance:
+                self.miss(f"{pin} is {self.um(boxes[pin].xCenter() - centre):+.1f} um from the middle")
+
+        if self.level == "beam_part":
+            expect(r".*", "south")
+            clocks = [boxes[pin].xCenter() for pin in ("clk_main", "clk_half") if pin in boxes]
+            for pin in ("clk_main", "clk_half"):
+                near_centre(pin)
+            for pin, box in boxes.items():
+                if re.match(r"(bcast|cfg)_", pin) and clocks and box.xCenter() > min(clocks):
+                    self.miss(f"{pin} is east of the clock pins")
+                if re.match(r"rec_", pin) and clocks and box.xCenter() < max(clocks):
+                    self.miss(f"{pin} is west of the clock pins")
+        else:
+            expect(r"in_.*", "west")
+            expect(r"out_.*", "east")
+            expect(r"clk_main|scan_clk|rst_n|test_mode|scan_en|scan_in.*|scan_out.*", "south")
+            near_centre("clk_main")
+            strip_top = self.derivation["strip_top_um"] * self.units
+            for pin, box in boxes.items():
+                if re.match(r"(in|out)_", pin) and box.yMax() > strip_top:
+                    self.miss(f"{pin} lies north of the logic strip")
+        if len(self.misses) == before:
+            self.note(f"{len(sides)} signal pins on their edges")
+
+    def layers(self):
+        limits = tomllib.load(open(f"signoff/{self.level}.limits.toml", "rb"))["routing"]
+        wanted = limits["top_layer"]
+        setting = self.settings.get("MAX_LAYER")
+        if setting != wanted:
+            self.miss(f"max signal layer is {setting}, the limits say {wanted}")
+        else:
+            self.note(f"max signal layer {setting}")
+        top = self.tech.findLayer(wanted).getRoutingLevel()
+        for bterm in self.block.getBTerms():
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    layer = box.getTechLayer()
+                    if bterm.getSigType() == "SIGNAL" and layer.getRoutingLevel() > top:
+                        self.miss(f"pin {bterm.getName()} is on {layer.getName()}, above {wanted}")
+                    if bterm.getSigType() in ("POWER", "GROUND") and layer.getName() != limits["top_supply_layer"]:
+                        self.miss(f"supply pin {bterm.getName()} is on {layer.getName()}")
+
+    def chains(self):
+        sources = {source: domain for domain, source in
+                   (item.split(":") for item in self.settings["SCAN_DOMAINS"].split())}
+        wanted = {int(index): domain for domain, index in
+                  (item.split(":") for item in self.settings["SCAN_CHAINS"].split())}
+        seen = set()
+        for index, domain in sorted(wanted.items()):
+            bterm = self.block.findBTerm(f"scan_in[{index}]")
+            net = bterm.getNet() if bterm else None
+            flops = []
+            while net is not None:
+                ports, loads = through_buffers(net)
+                if f"scan_out[{index}]" in ports:
+                    break
+                loads = [i for i in loads if i.getMTerm().getName() == "SCD"
+                         and i.getInst().getMaster().getName() in scan.SCAN_FLOPS]
+                if len(loads) != 1 or loads[0].getInst().getName() in seen:
+                    net = None
+                    break
+                inst = loads[0].getInst()
+                seen.add(inst.getName())
+                flops.append(inst)
+                net = inst.findITerm("Q").getNet()
+            if net is None:
+                self.miss(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+                continue
+            domains = {scan.clock_domain(inst, sources) for inst in flops}
+            if domains != {(domain, False)}:
+                self.miss(f"chain {index} has flops of {sorted(str(d) for d in domains)}, not only {domain}")
+            else:
+                self.note(f"chain {index}: {len(flops)} flops, all in {domain}")
+        strays = [name(inst) for inst in self.block.getInsts()
+                  if inst.getMaster().getName() in scan.SCAN_FLOPS and inst.getName() not in seen]
+        if strays:
+            self.miss(f"{len(strays)} scan flops are on no chain, e.g. {strays[:3]}")
+
+
+def main():
+    database_path, settings_path, derivation_path = sys.argv[1:4]
+    database = odb.dbDatabase.create()
+    odb.read_db(database, database_path)
+    settings = read_settings(settings_path)
+    with open(derivation_path) as handle:
+        derivation = json.load(handle)
+    check = Check(database, settings, derivation)
+    print(f"Floorplan and scan of {check.level} in {database_path}")
+    check.utilization()
+    check.keep_outs()
+    if check.level == "beam_part":
+        check.channels()
+    check.orientation()
+    check.pins()
+    check.layers()
+    check.chains()
+    if check.misses:
+        print(f"{len(check.misses)} misses")
+        sys.exit(1)
+    print("all targets met")
+
+
+main()
