@@ -25,3 +25,17 @@ fourstate:
 # Without a reset the phase counter stays unknown, so this run must fail
 fourstate-bad:
 	! python3 scripts/fourstate.py +no_reset
+
+# Shift through every chain of the final netlists; a broken chain must fail
+SCAN_NETLIST_beam_part ?= build/beam_part/6_final.v
+SCAN_NETLIST_lambro_dbf ?= build/lambro_dbf/6_final.v build/beam_part/6_final.v
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	python3 scripts/scan_shift.py beam_part $(SCAN_NETLIST_beam_part)
+	python3 scripts/scan_shift.py lambro_dbf $(SCAN_NETLIST_lambro_dbf)
+
+scan-shift-bad:
+	@mkdir -p build/scan_shift
+	python3 tests/scan/break_chain.py $(firstword $(SCAN_NETLIST_beam_part)) build/scan_shift/broken.v
+	! python3 scripts/scan_shift.py beam_part build/scan_shift/broken.v

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in
+functional mode, in ns; placement rows use ideal clocks and placement
+parasitics. Overflow is the global-route estimate in gcells. Area is the
+standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `01 <01-first-synthesis.rst>`_
+     - ``fa6ab1d``
+     - ``beam_part``
+     - synthesis, LANES = 2 and 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 510,000 and 382,000 (generic map)
+   * - `02 <02-placement.rst>`_
+     - ``ca2e7b4``
+     - ``beam_part``
+     - detailed placement
+     - -0.334 (clk_half)
+     - -0.461
+     - not repaired
+     - 1,837
+     - not run
+     - 499,125
+   * - `02 <02-placement.rst>`_
+     - ``ca2e7b4``
+     - ``lambro_dbf``
+     - detailed placement
+     - -0.815 (clk_half)
+     - -1.885
+     - not repaired
+     - 0
+     - not run
+     - 197,490
