@@ -327,6 +327,37 @@ within about 300 um of their pins (``A_DOUT`` allows 64 fF at 0.173 fF/um)
 and its tied pins need tie cells close by. All partition pins are on the
 south edge, with the clock pins at its middle.
 
+Sizes
+~~~~~
+
+The sizes follow from the synthesized area with scan (flow report
+``2_floorplan/derivation.txt``, run 02 in ``runs/``).
+
+==============================  ==========================  =====================================
+Item                            Value                       Derivation
+==============================  ==========================  =====================================
+Partition cell area with scan   478,243 um2                 synthesis, 35,251 cells
+Allowance for tree and repair   1.15                        recorded at freeze of the outline
+Partition core width            954.72 um                   macro 784.48 + side strip 150 + halos
+Partition core height           1,901.34 um                 regions at 0.68 density; area alone at
+                                                            56% gives 1,878.58
+Macro channels                  325, 284 and 53 um          from the area of the correction and
+                                                            covariance logic fenced under them
+Partition die                   963.36 x 1,916.46 um        core plus margins
+Planned utilization             54.8%                       478,243 x 1.15 / 1,003,833 um2 free
+Top strip height                200 um                      area alone gives 98 um; a 102 um strip
+                                                            overflowed 5,231 gcells on Metal3
+Die                             3,948.96 x 2,154.6 um       four partitions 25 um apart; 1.83:1,
+                                                            8.51 mm2
+==============================  ==========================  =====================================
+
+With the 150 um side strip and 50 um channels alone, the placer spread the
+correction and covariance logic on both sides of the macro column and the
+routing estimate overflowed 7,334 gcells. So the channels are sized from
+the logic that must sit beside each macro, and each unit is fenced into its
+region: ``u_correct`` under the correction macro, ``u_covariance`` under
+accumulator A, and the lanes, averager and control in the south.
+
 Power
 -----
 
