@@ -49,3 +49,13 @@ standard-cell area in um2.
      - 0
      - not run
      - 197,490
+   * - `03 <03-partition-tree-and-route.rst>`_
+     - after ``26d93c9``, not landed
+     - ``beam_part``
+     - global route
+     - -0.133 (clk_main)
+     - -0.266
+     - +0.040 (fast)
+     - 1,050
+     - not run
+     - 555,685

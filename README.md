@@ -16,8 +16,11 @@ four SRAM macros.
 **Status: not signed off.** Both levels are synthesized, scan-inserted and
 placed on the designed floorplan (run 02, commit `ca2e7b4`). Clock trees,
 routing, GDS and a full `signoff run` are not done yet, so every layout,
-extracted-timing, power and deck check is open. The figures below name the
-run that made them; runs are listed in `runs/runs.rst`.
+extracted-timing, power and deck check is open. A first clock tree of the
+partition met its skew and hold-buffer shares (run 03), but its global
+route still overflows 1,050 gcells, so those stages have not landed. The
+figures below name the run that made them; runs are listed in
+`runs/runs.rst`, and every open item is in `signoff/pending`.
 
 ## Targets and results
 
