@@ -1,25 +1,30 @@
-# Lambro-DBF physical design: synthesis to placement for both levels
+# Lambro-DBF physical design: RTL to GDS for both levels, and sign-off
 LEVELS := beam_part lambro_dbf
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place cts route eco final
 THREADS ?= 8
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=$(1) $(2)
 OPENROAD_PYTHON := PYTHONPATH=flow openroad -python -exit
 
 .DEFAULT_GOAL := all
-.PHONY: all ci-flow check-floorplan check-floorplan-bad abstract-beam_part \
+.PHONY: all signoff ci-flow check-floorplan check-floorplan-bad views-beam_part \
     $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) $(addprefix check-floorplan-,$(LEVELS))
 
-all: place-beam_part place-lambro_dbf
+all: final-beam_part final-lambro_dbf
 
 # Stages of each level, in order; each reruns only when its inputs change
 $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))):
 	+@$(call FLOW,$(lastword $(subst -, ,$@)),$(firstword $(subst -, ,$@)))
 
-abstract-beam_part:
-	+@$(call FLOW,beam_part,abstract)
+views-beam_part: final-beam_part
+	+@$(call FLOW,beam_part,views)
 
-# The top places the partition by its abstract from the placed partition
-floorplan-lambro_dbf pdn-lambro_dbf place-lambro_dbf: abstract-beam_part
+# The top is built around the routed partition's views and GDS
+$(addsuffix -lambro_dbf,$(filter-out synth,$(STAGES))): views-beam_part
+
+# Both levels to GDS, then the sign-off runs, partition first
+signoff: final-beam_part final-lambro_dbf fourstate
+	signoff run signoff/beam_part.toml -j $(THREADS) --out build/signoff/beam_part
+	signoff run signoff/lambro_dbf.toml -j $(THREADS) --out build/signoff/lambro_dbf
 
 # CI: the partition through placement, with its fatal checks
 ci-flow:

@@ -13,7 +13,11 @@ export AREA_ALLOWANCE = 1.15
 export SIDE_STRIP = 150
 export MACRO_HALO = 10
 export CHANNEL_MINIMUM = 50
-export CHANNEL_MODULES = u_correct u_covariance -
+# From the south: weights, correction, accumulator A, accumulator B. A is
+# mirrored so that both accumulators face the covariance channel between
+# them; the correction macro faces the correction channel below it.
+export MACRO_ORIENTS = R0 R0 MX R0
+export CHANNEL_MODULES = u_correct - u_covariance
 export REGION_DENSITY = 0.68
 export SOUTH_MINIMUM = 40
 export CORE_MARGIN = 4
@@ -30,3 +34,13 @@ export PLACE_DENSITY = 0.62
 export FREED_PINS = scan_en test_mode
 export SCAN_DOMAINS = clk_main:clk_main clk_half:clk_half
 export SCAN_CHAINS = clk_main:0 clk_half:1
+
+# Nets between bands of the macro column go round through the side strip,
+# and each clock gets a tap per band with a tree of its own
+export DETOUR = 1
+export TAPPED_CLOCKS = clk_main clk_half
+
+# Clock tree and repair. Our two clocks enter on pins of their own, so
+# clk_main is delayed at its pin to the clk_half tree's mean arrival.
+export BALANCE_CLOCKS = clk_main:clk_half
+export HOLD_MARGIN = 0.04

@@ -32,8 +32,8 @@ def cell_area(instances):
                for inst in instances if not inst.getMaster().isBlock())
 
 
-def place_fixed(inst, x, y):
-    inst.setOrient("R0")
+def place_fixed(inst, x, y, orient="R0"):
+    inst.setOrient(orient)
     inst.setLocation(to_dbu(x), to_dbu(y))
     inst.setPlacementStatus("FIRM")
 
@@ -92,6 +92,25 @@ def side_pins(names, x, low, high):
         pin(name, layer, x, y, 0.2, 0.8, False)
 
 
+def clear_rows(box):
+    """Rows that lie in box lose the part that box covers. A cell placed
+    there would be shut in between two macros, and the legalizer, which
+    keeps cells without a region out of every region, may find no room for
+    one that repair puts there."""
+    x0, y0, x1, y1 = (to_dbu(value) for value in box)
+    for row in list(block().getRows()):
+        area = row.getBBox()
+        if area.yMin() < y0 or area.yMax() > y1 or area.xMin() >= x1:
+            continue
+        site, orient, spacing = row.getSite(), row.getOrient(), row.getSpacing()
+        name, right = row.getName(), area.xMax()
+        odb.dbRow_destroy(row)
+        start = x1 + (-(x1 - area.xMin())) % spacing
+        sites = (right - start) // spacing
+        if sites > 0:
+            odb.dbRow_create(block(), name, site, start, area.yMin(), orient, "HORIZONTAL", sites, spacing)
+
+
 def module_area(prefixes):
     return cell_area(inst for inst in block().getInsts()
                      if plain_name(inst.getName()).split("/")[0] in prefixes)
@@ -118,6 +137,11 @@ def partition_floorplan(report):
     if [len(roles[name]) for name in ("weights", "correction", "accumulator")] != [1, 1, 2]:
         raise RuntimeError(f"expected one weight, one correction and two accumulator macros, found {macros}")
     column = roles["weights"] + roles["correction"] + roles["accumulator"]
+    # The SRAMs' pins are on their south edge; a mirrored macro (MX) faces
+    # north, so that two macros can face one channel
+    orients = setting("MACRO_ORIENTS").split()
+    if len(orients) != len(column):
+        raise RuntimeError(f"MACRO_ORIENTS names {len(orients)} macros, the column has {len(column)}")
 
     macro_width = max(to_um(inst.getMaster().getWidth()) for inst in column)
     heights = [to_um(inst.getMaster().getHeight()) for inst in column]
@@ -131,8 +155,9 @@ def partition_floorplan(report):
         raise RuntimeError(f"CHANNEL_MODULES names {len(assigned)} channels, the column has {len(column) - 1}")
     channel_areas = [module_area([name]) if name != "-" else 0.0 for name in assigned]
     minimum = setting("CHANNEL_MINIMUM", kind=float)
-    channels = [up(max(area * region_density / core_width + 2 * halo, minimum), ROW_HEIGHT)
-                for area in channel_areas]
+    # A channel with no module is only the two macros' halos
+    channels = [up(max(area * region_density / core_width + 2 * halo, minimum), ROW_HEIGHT) if name != "-"
+                else up(2 * halo, ROW_HEIGHT) for name, area in zip(assigned, channel_areas)]
     south_area = report["cell_area_um2"] - sum(channel_areas)
     south_depth = south_area * region_density / core_width + halo
 
@@ -158,12 +183,21 @@ def partition_floorplan(report):
     for index in reversed(range(len(column))):
         inst, height = column[index], heights[index]
         y = core_y + down(top - height - core_y, ROW_HEIGHT)
-        place_fixed(inst, x, y)
+        place_fixed(inst, x, y, orients[index])
+        box = inst.getBBox()
+        if abs(to_um(box.xMin()) - x) > 0.002 or abs(to_um(box.yMin()) - y) > 0.002:
+            raise RuntimeError(f"{inst.getName()} landed at {to_um(box.xMin())}, {to_um(box.yMin())}")
         odb.dbBox_create(inst, to_dbu(halo), to_dbu(halo), to_dbu(halo), to_dbu(halo))
         placed.insert(0, {"name": plain_name(inst.getName()), "master": inst.getMaster().getName(),
-                          "x": x, "y": round(y, 3), "height": height})
+                          "orient": orients[index], "x": x, "y": round(y, 3), "height": height})
         if index:
             top = y - channels[index - 1]
+
+    # A gap with no module of its own is only the two halos, but the rows
+    # between them would still take a cell or two, whose every net must
+    # leave through the side strip
+    gaps = [[core_x, round(lower["y"] + lower["height"], 3), round(x + macro_width + halo, 3), upper["y"]]
+            for lower, upper, name in zip(placed, placed[1:], assigned) if name == "-"]
 
     # Placement regions: each channel's rows for its module, the rest south
     regions = [{"name": "south", "modules": ["*"],
@@ -183,6 +217,7 @@ def partition_floorplan(report):
         "south_module_area_um2": round(south_area, 1), "south_depth_um": round(south_depth, 2),
         "column_height_um": round(column_height, 2), "macro_halo_um": halo,
         "blocked_area_um2": round(blocked, 1), "die_um": die, "macros": placed, "regions": regions,
+        "row_free_gaps": gaps,
     })
     return die, blocked, core_width * core_height
 
@@ -301,6 +336,8 @@ def main():
 
     halo = report.get("macro_halo_um", report.get("partition_spacing_um", 0) / 2)
     tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+    for gap in report.get("row_free_gaps", []):
+        clear_rows(gap)
 
     if level == "beam_part":
         partition_pins(die)
@@ -322,7 +359,8 @@ def main():
             if key not in ("macros", "regions"):
                 handle.write(f"{key:28} {value}\n")
         for macro in report["macros"]:
-            handle.write(f"macro {macro['name']:32} {macro['master']:34} at ({macro['x']:.2f}, {macro['y']:.2f})\n")
+            handle.write(f"macro {macro['name']:32} {macro['master']:34} {macro.get('orient', 'R0'):3} "
+                         f"at ({macro['x']:.2f}, {macro['y']:.2f})\n")
         for region in report.get("regions", []):
             handle.write(f"region {region['name']:31} {' '.join(region['modules']):34} {region['box']}\n")
     tcl(f"write_db {setting('OUT')}/2_floorplan.odb")

@@ -12,7 +12,8 @@ DESIGN_JSON ?= designs/$(LEVEL).json
 RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export LEVEL THREADS
-export OUT := build/$(LEVEL)
+BUILD ?= build
+export OUT := $(BUILD)/$(LEVEL)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export PYTHONPATH := flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -23,12 +24,17 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SYNTH_LIBS_SLOW := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 ifeq ($(PARTITION),)
 export MACRO_LEFS := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 export MACRO_LIBS_SLOW := $(SYNTH_LIBS_SLOW)
+export MACRO_LIBS_FAST := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 else
-export MACRO_LEFS := build/$(PARTITION)/$(PARTITION).lef
-export MACRO_LIBS_SLOW := build/$(PARTITION)/$(PARTITION)_slow.lib
+export MACRO_LEFS := $(BUILD)/$(PARTITION)/$(PARTITION).lef
+export MACRO_LIBS_SLOW := $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
+export MACRO_LIBS_FAST := $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
+LAYOUTS += $(BUILD)/$(PARTITION)/6_final.gds
 endif
 export SDC_FUNC := constraints/$(LEVEL)_func.sdc
 export SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
@@ -43,11 +49,15 @@ export TOP := $(DESIGN)
 
 # Settings that each stage depends on
 SYNTH_SETTINGS := DESIGN CLOCK_PERIOD_PS SYNTH_KEEP_HIERARCHY SYNTH_BLACKBOXES SYNTH_DONT_USE
-FLOORPLAN_SETTINGS := CORE_UTILIZATION AREA_ALLOWANCE SIDE_STRIP MACRO_HALO CHANNEL_MINIMUM CHANNEL_MODULES REGION_DENSITY SOUTH_MINIMUM \
+FLOORPLAN_SETTINGS := CORE_UTILIZATION AREA_ALLOWANCE SIDE_STRIP MACRO_HALO CHANNEL_MINIMUM CHANNEL_MODULES MACRO_ORIENTS REGION_DENSITY SOUTH_MINIMUM \
     PARTITION_SPACING STRIP_MINIMUM CORE_MARGIN PIN_LAYER SIDE_PIN_LAYER PIN_PITCH SIDE_PIN_PITCH MIN_LAYER MAX_LAYER \
     DONT_USE SCAN_ENABLE THREADS
 PDN_SETTINGS := GRID PARTITION THREADS
 PLACE_SETTINGS := PLACE_DENSITY MACRO_HALO FREED_PINS SCAN_DOMAINS SCAN_CHAINS MIN_LAYER MAX_LAYER DONT_USE THREADS
+CTS_SETTINGS := DETOUR TAPPED_CLOCKS CTS_FLAGS BALANCE_CLOCKS BALANCE_PINS HOLD_MARGIN FREED_PINS MIN_LAYER MAX_LAYER DONT_USE THREADS
+ROUTE_SETTINGS := DETOUR FREED_PINS MIN_LAYER MAX_LAYER DONT_USE THREADS
+ECO_SETTINGS := HOLD_MARGIN FREED_PINS MIN_LAYER MAX_LAYER DONT_USE THREADS
+FINAL_SETTINGS := DESIGN
 values = $(foreach name,$(1),$(name)=$($(name)))
 
 STAMP := $(PYTHON) flow/stamp.py
@@ -63,12 +73,16 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(OUT)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan pdn place abstract FORCE
+.PHONY: synth floorplan pdn place cts route eco final views FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
-abstract: $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_typ.lib $(OUT)/$(DESIGN)_fast.lib
+cts: $(OUT)/5_1_cts.odb
+route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
+final: $(OUT)/6_final.odb $(OUT)/6_final.gds
+views: $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_typ.lib $(OUT)/$(DESIGN)_fast.lib
 
 $(OUT):
 	@mkdir -p $@
@@ -112,8 +126,54 @@ $(OUT)/4_place.odb: $(OUT)/4_place.sha
 	$(call run,4_place_shift,MODE=shift $(OPENROAD) flow/modes.tcl)
 	$(call run,4_place_image,klayout -zz -r flow/image.py -rd layout=$(OUT)/4_place.def -rd image=$(OUT)/reports/4_place/layout.png)
 
-# Abstract of the placed partition for the top: LEF and a model per corner
-ABSTRACT_INPUTS := $(OUT)/4_place.odb flow/abstract.tcl flow/load.tcl $(SDC_FUNC)
+# 5. Clock tree, then setup and hold repair at both corners
+CTS_INPUTS := $(OUT)/4_place.odb flow/cts.py flow/detour.py flow/stray.py flow/measure.py flow/corners.tcl flow/session.py flow/load.tcl flow/report.tcl \
+    $(SDC_FUNC) $(MACRO_LIBS_FAST)
+
+$(OUT)/5_1_cts.sha: $(CTS_INPUTS) FORCE
+	@$(STAMP) $@ $(CTS_INPUTS) -- $(call values,$(CTS_SETTINGS))
+
+$(OUT)/5_1_cts.odb: $(OUT)/5_1_cts.sha
+	$(call run,5_1_cts,$(OPENROAD_PYTHON) flow/cts.py)
+
+# 6. Global route, antenna repair, fill and detailed route
+ROUTE_INPUTS := $(OUT)/5_1_cts.odb flow/route.py flow/detour.py flow/stray.py flow/corners.tcl flow/session.py flow/load.tcl flow/report.tcl \
+    $(SDC_FUNC)
+
+$(OUT)/5_2_route.sha: $(ROUTE_INPUTS) FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS) -- $(call values,$(ROUTE_SETTINGS))
+
+$(OUT)/5_2_route.odb: $(OUT)/5_2_route.sha
+	$(call run,5_2_route,$(OPENROAD_PYTHON) flow/route.py)
+
+# 7. Timing repair with extracted parasitics, and the ECO route it needs
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/eco.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
+    flow/report.tcl $(SDC_FUNC)
+
+$(OUT)/5_3_eco.sha: $(ECO_INPUTS) FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) -- $(call values,$(ECO_SETTINGS))
+
+$(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sha
+	$(call run,5_3_eco,$(OPENROAD_PYTHON) flow/eco.py)
+
+# 8. Final database, netlist, parasitics and GDS
+FINAL_INPUTS := $(OUT)/5_3_eco.odb flow/final.py flow/measure.py flow/corners.tcl flow/session.py flow/load.tcl \
+    flow/report.tcl flow/stream.py flow/image.py $(SDC_FUNC) $(LAYOUTS)
+
+$(OUT)/6_final.sha: $(FINAL_INPUTS) FORCE
+	@$(STAMP) $@ $(FINAL_INPUTS) -- $(call values,$(FINAL_SETTINGS))
+
+$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(OUT)/6_final.sha
+	$(call run,6_final,$(OPENROAD_PYTHON) flow/final.py)
+	$(call run,6_final_gds,klayout -zz -r flow/stream.py -rd design=$(OUT)/6_final.def -rd top=$(DESIGN) \
+	    -rd gds=$(OUT)/6_final.gds -rd layouts="$(LAYOUTS)")
+	$(call run,6_final_image,klayout -zz -r flow/image.py -rd layout=$(OUT)/6_final.def \
+	    -rd image=$(OUT)/reports/6_final/layout.png)
+
+# Views of the routed partition for the top: LEF and a model per corner
+VIEWS_SOURCE ?= 6_final
+export VIEWS_SOURCE
+VIEWS_INPUTS := $(OUT)/$(VIEWS_SOURCE).odb flow/views.tcl flow/load.tcl $(SDC_FUNC)
 CORNER_STD_slow := slow_1p08V_125C
 CORNER_STD_typ := typ_1p20V_25C
 CORNER_STD_fast := fast_1p32V_m40C
@@ -123,10 +183,10 @@ CORNER_SRAM_fast := fast_1p32V_m55C
 corner_views = CORNER=$(1) CORNER_STD_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_STD_$(1)).lib \
     CORNER_MACRO_LIBS="$(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER_SRAM_$(1)).lib)"
 
-$(OUT)/abstract.sha: $(ABSTRACT_INPUTS) FORCE
-	@$(STAMP) $@ $(ABSTRACT_INPUTS)
+$(OUT)/views.sha: $(VIEWS_INPUTS) FORCE
+	@$(STAMP) $@ $(VIEWS_INPUTS) -- VIEWS_SOURCE=$(VIEWS_SOURCE)
 
-$(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_typ.lib $(OUT)/$(DESIGN)_fast.lib &: $(OUT)/abstract.sha
-	$(call run,abstract_slow,$(call corner_views,slow) $(OPENROAD) flow/abstract.tcl)
-	$(call run,abstract_typ,$(call corner_views,typ) $(OPENROAD) flow/abstract.tcl)
-	$(call run,abstract_fast,$(call corner_views,fast) $(OPENROAD) flow/abstract.tcl)
+$(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_typ.lib $(OUT)/$(DESIGN)_fast.lib &: $(OUT)/views.sha
+	$(call run,views_slow,$(call corner_views,slow) $(OPENROAD) flow/views.tcl)
+	$(call run,views_typ,$(call corner_views,typ) $(OPENROAD) flow/views.tcl)
+	$(call run,views_fast,$(call corner_views,fast) $(OPENROAD) flow/views.tcl)

@@ -29,3 +29,10 @@ export PLACE_DENSITY = 0.62
 export FREED_PINS = scan_en test_mode
 export SCAN_DOMAINS = clk_main:u_clocks/u_gate_main/u_cell clk_half:u_clocks/u_gate_half/u_cell clk_qtr:u_clocks/u_gate_qtr/u_cell
 export SCAN_CHAINS = clk_main:0 clk_half:1 clk_qtr:2
+
+# Clock tree and repair. The builder's own use of the partition's insertion
+# delay pushed clk_half past 6 ns at the slow corner, so it is turned off.
+# Each partition's two clock pins are reached together.
+export CTS_FLAGS = -no_insertion_delay
+export BALANCE_PINS = clk_main:clk_half
+export HOLD_MARGIN = 0.04

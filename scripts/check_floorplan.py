@@ -141,15 +141,43 @@ class Check:
                 self.note(f"{len(inside)} row segments between {name(lower)} and {name(upper)}")
 
     def orientation(self):
+        """Each macro's pins face the placement region of the module that
+        drives it: the partition's regions are the south logic (every module
+        without a channel of its own) and one channel per named module."""
+        regions = self.derivation.get("regions", [])
+        fenced = {module for region in regions for module in region["modules"] if module != "*"}
+        halo = float(self.settings.get("MACRO_HALO", "0") or 0)
         for inst in self.macros():
             box = inst.getBBox()
             signal = [iterm.getBBox() for iterm in inst.getITerms()
                       if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getMPins()]
             if signal and all(pin.yMin() == box.yMin() for pin in signal):
-                self.note(f"{name(inst)} ({inst.getOrient()}) has its pins south")
+                faces, edge_y = "south", self.um(box.yMin()) - halo
+                side = 3
+            elif signal and all(pin.yMax() == box.yMax() for pin in signal):
+                faces, edge_y = "north", self.um(box.yMax()) + halo
+                side = 1
             else:
-                faces = "north" if signal and all(pin.yMax() == box.yMax() for pin in signal) else "elsewhere"
-                self.miss(f"{name(inst)} ({inst.getOrient()}) faces {faces}, not south")
+                self.miss(f"{name(inst)} ({inst.getOrient()}) has pins on more than one edge")
+                continue
+            if self.level != "beam_part":
+                if faces != "south":
+                    self.miss(f"{name(inst)} ({inst.getOrient()}) faces {faces}, not south")
+                else:
+                    self.note(f"{name(inst)} ({inst.getOrient()}) has its pins south")
+                continue
+            owner = name(inst).split("/")[0]
+            faced = [region for region in regions if abs(region["box"][side] - edge_y) < 0.5]
+            if not faced:
+                self.miss(f"{name(inst)} ({inst.getOrient()}) faces {faces}, onto no placement region")
+                continue
+            region = faced[0]
+            own = owner in region["modules"] if region["modules"] != ["*"] else owner not in fenced
+            if own:
+                self.note(f"{name(inst)} ({inst.getOrient()}) faces {faces}, onto the {region['name']} region")
+            else:
+                self.miss(f"{name(inst)} ({inst.getOrient()}) faces {faces}, onto the {region['name']} region, "
+                          f"not that of {owner}")
 
     def pins(self):
         before = len(self.misses)

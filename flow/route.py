@@ -1,0 +1,188 @@
+# Global and detailed routing with antenna repair and fill
+import json
+import os
+import re
+
+import odb
+
+from session import Clock, block, setting, start, tcl, to_dbu
+from detour import detour_crossings
+from stray import adopt_strays
+
+DIODE = "sg13g2_antennanp"
+FILL = "sg13g2_fill_1 sg13g2_fill_2"
+
+
+def antenna_violations(path):
+    tcl("utl::teeStringBegin")
+    tcl(f"check_antennas -report_file {path}")
+    log = tcl("utl::teeStringEnd")
+    found = re.search(r"Found (\d+) net violations", log)
+    if not found:
+        raise RuntimeError(f"check_antennas gave no count, see {path}")
+    return int(found.group(1))
+
+
+def overflow(path):
+    with open(path) as handle:
+        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", handle.read(), re.M)
+    if not totals:
+        raise RuntimeError(f"no congestion table in {path}")
+    return int(totals[-1])
+
+
+def protect_partitions():
+    """The partition's abstract carries no antenna figures, so a net across
+    its edge can break the rule in the GDS while check_antennas passes. Each
+    net into a partition gets a diode beside the partition's pin, and each
+    net out of one a diode beside every gate that it drives."""
+    master = block().getDataBase().findMaster(DIODE)
+    spots = []
+    for inst in block().getInsts():
+        if inst.getMaster().getName() != setting("PARTITION"):
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() != "SIGNAL":
+                continue
+            if iterm.getIoType() == "INPUT":
+                spots.append((net, iterm.getBBox()))
+            elif iterm.getIoType() == "OUTPUT":
+                for load in net.getITerms():
+                    if load.getIoType() == "INPUT" and not load.getInst().getMaster().isBlock():
+                        spots.append((net, load.getInst().getBBox()))
+    for index, (net, box) in enumerate(spots):
+        diode = odb.dbInst_create(block(), master, f"edge_diode_{index}")
+        diode.findITerm("A").connect(net)
+        diode.setLocation(box.xMin(), max(box.yMin() - to_dbu(4.0), 0))
+        diode.setPlacementStatus("PLACED")
+    return len(spots)
+
+
+def global_route(reports, label):
+    tcl(f"utl::redirectFileBegin {reports}/{label}.txt; "
+        f"catch {{global_route -verbose -allow_congestion -congestion_iterations 30 "
+        f"-congestion_report_file {reports}/{label}.rpt}} ::grt_error; utl::redirectFileEnd")
+    return overflow(f"{reports}/{label}.txt")
+
+
+def shut_sram_tops(layer):
+    """The SRAMs block Metal1 to Metal4 but leave gaps between their own
+    Metal5 straps. A net that is sent across a macro there can only turn on
+    Metal5 against the straps, which left shorts that the detailed router
+    never cleared. That layer is blocked over them while routing, and the
+    blockages are taken out before the database is written, since they
+    cover the straps."""
+    metal = block().getTech().findLayer(layer)
+    shut = []
+    for inst in block().getInsts():
+        if inst.getMaster().getName().startswith("RM_IHPSG13_"):
+            box = inst.getBBox()
+            shut.append(odb.dbObstruction_create(block(), metal, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shut
+
+
+def release_regions():
+    for region in list(block().getRegions()):
+        for group in list(region.getGroups()):
+            for inst in list(group.getInsts()):
+                group.removeInst(inst)
+            odb.dbGroup_destroy(group)
+        odb.dbRegion_destroy(region)
+
+
+def main():
+    reports = start("5_2_route")
+    clock = Clock(reports)
+    out = setting("OUT")
+    tcl("source flow/corners.tcl")
+    tcl("source flow/report.tcl")
+    tcl(f"load_corners {out}/5_1_cts.odb")
+    tcl("read_flow_constraints")
+    tcl("apply_settings")
+    clock.lap("load")
+
+    # Hold repair can leave a net over the fanout limit
+    tcl("estimate_parasitics -placement")
+    tcl("repair_design")
+    edge_diodes = protect_partitions() if setting("PARTITION", "") else 0
+    tcl("global_connect")
+    adopt_strays()
+    tcl("detailed_placement")
+    clock.lap("repair_design")
+
+    # The fences have served once every module is placed. Diodes and the
+    # buffers added below join no group, and the legalizer can't put such a
+    # cell inside a fence, where repair_antennas needs them.
+    release_regions()
+
+    # Global route. Crowding Metal2 slows the detailed router most, so its
+    # capacity is cut the furthest.
+    max_layer = setting("MAX_LAYER")
+    tcl(f"set_routing_layers -signal {setting('MIN_LAYER')}-{max_layer}")
+    tcl("set_global_routing_layer_adjustment Metal2 0.65")
+    tcl("set_global_routing_layer_adjustment Metal3 0.5")
+    tcl(f"set_global_routing_layer_adjustment Metal4-{max_layer} 0.15")
+    # Repair since the tree may have added nets across the macro column
+    detoured = detour_crossings("detour_route") if setting("DETOUR", "0") == "1" else []
+    tcl("detailed_placement")
+    blockages = shut_sram_tops("Metal5")
+    excess = global_route(reports, "global_route")
+    if excess:
+        raise RuntimeError(f"global route leaves {excess} overflow")
+    tcl(f"write_guides {out}/5_2_route.guide")
+    clock.lap("global route")
+
+    tcl("estimate_parasitics -global_routing")
+    os.makedirs(f"{reports}/global_route", exist_ok=True)
+    tcl(f"corner_report {reports}/global_route")
+    clock.lap("timing at global route")
+
+    # Antennas, then fill ahead of detailed routing, where it stays clean.
+    # The diodes' reroute may go over capacity by a little; overflow was
+    # judged above.
+    tcl(f"repair_antennas {DIODE} -iterations 5 -ratio_margin 10 -allow_congestion")
+    tcl(f"check_placement -verbose -report_file_name {reports}/placement.rpt")
+    tcl(f"filler_placement {{{FILL}}}")
+    tcl("global_connect")
+    clock.lap("antennas and fill")
+
+    threads = setting("THREADS", 8, int)
+    tcl(f"set_thread_count {threads}")
+    tcl(f"detailed_route -output_drc {reports}/drc.rpt -verbose 1")
+    clock.lap("detailed route")
+
+    antennas = antenna_violations(f"{reports}/antenna.rpt")
+    rounds = 0
+    while antennas and rounds < 2:
+        # A net that still breaks the rule gets diodes and is routed again
+        rounds += 1
+        tcl("remove_fillers")
+        tcl(f"repair_antennas {DIODE} -iterations 5 -ratio_margin 10 -allow_congestion")
+        tcl(f"filler_placement {{{FILL}}}")
+        tcl("global_connect")
+        tcl(f"detailed_route -output_drc {reports}/drc.rpt -verbose 1")
+        antennas = antenna_violations(f"{reports}/antenna.rpt")
+        clock.lap(f"antenna round {rounds}")
+
+    for blockage in blockages:
+        odb.dbObstruction_destroy(blockage)
+    tcl(f"check_placement -verbose -report_file_name {reports}/placement.rpt")
+    tcl(f"require_supply {reports}")
+    tcl(f"write_db {out}/5_2_route.odb")
+
+    with open(f"{reports}/drc.rpt") as handle:
+        markers = handle.read().count("violation type")
+    diodes = sum(1 for inst in block().getInsts() if inst.getMaster().getName() == DIODE)
+    summary = {"edge_diodes": edge_diodes, "detour_buffers": len(detoured), "overflow": excess, "router_markers": markers, "antenna_nets": antennas,
+               "antenna_rounds": rounds, "diodes": diodes}
+    with open(os.path.join(reports, "summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=2)
+    clock.lap("checks and writing")
+    print(json.dumps(summary, indent=2))
+    if markers or antennas:
+        tcl(f"write_db {out}/5_2_route.failed.odb")
+        raise RuntimeError(f"routing leaves {markers} router markers and {antennas} antenna nets")
+
+
+main()

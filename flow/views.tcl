@@ -1,0 +1,55 @@
+# Views of the routed partition for the top: a timing model at the corner
+# that CORNER names, one corner a session, and the LEF abstract
+source flow/load.tcl
+# An earlier database can stand in for trials of the top; its wires are
+# then estimated from placement
+set source [expr {[info exists ::env(VIEWS_SOURCE)] ? $::env(VIEWS_SOURCE) : "6_final"}]
+read_db $::env(OUT)/$source.odb
+read_liberty $::env(CORNER_STD_LIB)
+foreach lib $::env(CORNER_MACRO_LIBS) { read_liberty $lib }
+set_thread_count $::env(THREADS)
+
+# The model would count the clock pins' driving cell into every arc, and
+# the source latency that the partition was closed against, while the top
+# times its own drivers and tree. Both are left out of the model's copy of
+# the constraints.
+set stream [open $::env(SDC_FUNC)]
+set text [read $stream]
+close $stream
+set kept {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_clock_latency -source)} $line]} continue
+    lappend kept $line
+}
+set sdc $::env(OUT)/reports/views/model_$::env(CORNER).sdc
+file mkdir [file dirname $sdc]
+set stream [open $sdc w]
+puts $stream [join $kept "\n"]
+close $stream
+
+set ::clock_tree_built 1
+read_constraints $sdc
+if {$source eq "6_final"} {
+    read_spef $::env(OUT)/6_final.spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
+read_constraints $sdc
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) \
+    $::env(OUT)/$::env(DESIGN)_$::env(CORNER).lib
+
+if {$::env(CORNER) eq "slow"} {
+    # Every layer the partition uses is blocked whole, so the top routes
+    # around it. TopMetal1 holds only the partition's supply pins, so its
+    # blockage is dropped: the top's straps must reach those pins by TopVia2.
+    set lef $::env(OUT)/$::env(DESIGN).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set stream [open $lef]
+    set text [read $stream]
+    close $stream
+    regsub {\n *LAYER TopMetal1 ;\n *RECT [^\n]*;(?=\n *END\n)} $text "" text
+    set stream [open $lef w]
+    puts -nonewline $stream $text
+    close $stream
+}
