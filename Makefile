@@ -6,7 +6,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=$(1
 OPENROAD_PYTHON := PYTHONPATH=flow openroad -python -exit
 
 .DEFAULT_GOAL := all
-.PHONY: all signoff ci-flow check-floorplan check-floorplan-bad views-beam_part \
+.PHONY: all ci-flow check-floorplan check-floorplan-bad views-beam_part \
     $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) $(addprefix check-floorplan-,$(LEVELS))
 
 all: final-beam_part final-lambro_dbf
@@ -20,11 +20,6 @@ views-beam_part: final-beam_part
 
 # The top is built around the routed partition's views and GDS
 $(addsuffix -lambro_dbf,$(filter-out synth,$(STAGES))): views-beam_part
-
-# Both levels to GDS, then the sign-off runs, partition first
-signoff: final-beam_part final-lambro_dbf fourstate
-	signoff run signoff/beam_part.toml -j $(THREADS) --out build/signoff/beam_part
-	signoff run signoff/lambro_dbf.toml -j $(THREADS) --out build/signoff/lambro_dbf
 
 # CI: the partition through placement, with its fatal checks
 ci-flow:

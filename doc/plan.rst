@@ -281,11 +281,17 @@ Ports                           Clock     Input/output  Budget (ns, min and max)
 ==============================  ========  ============  ==============================
 ``bcast_*``, ``cfg_*``,         clk_half  in            0.5, 3.5
 ``rec_req``
-``half_phase``, ``rst_*``       clk_main  in            0.5, 4.0
+``half_phase``, ``rst_*``       clk_main  in            0.5, 3.0
 ``rec_*``                       clk_half  out           0.0, 8.0
 ``scan_in``, ``scan_en``        scan_clk  in            0.0, 8.0 (20% of 40 ns)
 ``scan_out``                    scan_clk  out           0.0, 8.0
 ==============================  ========  ============  ==============================
+
+The resets were first given 4.0 ns outside. Inside the partition
+``rst_half_n`` runs up the side strip to the correction unit, where it
+clears a counter through about ten gates, and the extracted partition
+missed that path by 0.64 ns (run 04), so the top's share is now 3.0 ns,
+which its reset registers in the strip meet with a buffered net.
 
 A ``bcast_sample`` bit is captured by a clk_main register one main period
 after its clk_half launch, so 3.5 ns outside leaves about 4.9 ns inside for
@@ -317,46 +323,80 @@ edge. Data enters at the southwest corner, flows east along the strip, rises
 into each partition at its south edge, and the records return to the strip
 and leave at the southeast corner.
 
-In each partition the four macros form a column along the north edge, all
-with their pins facing south, with the weight macro lowest so that its pins
-face the lanes. The lanes and the averager fill the south part. The
-correction and covariance logic sits in the 150 um side strip and in the
-channels beside their macros. Every channel between macros gets standard-cell
-rows as well as tracks, because an upper macro's outputs must be buffered
-within about 300 um of their pins (``A_DOUT`` allows 64 fF at 0.173 fF/um)
-and its tied pins need tie cells close by. All partition pins are on the
-south edge, with the clock pins at its middle.
+In each partition the four macros form a column along the north edge. The
+SRAMs have all their pins on the south edge and block Metal1 to Metal4, and
+the partition routes no higher than Metal5, so no wire can cross a macro
+upright. Each macro therefore faces the logic that drives it:
+
+==============  ===========  ==========================================
+Macro           Orientation  Faces
+==============  ===========  ==========================================
+Weights         R0           lanes, averager and control in the south
+Correction      R0           ``u_correct`` in the channel below it
+Accumulator A   MX           ``u_covariance`` in the channel above it
+Accumulator B   R0           ``u_covariance`` in the same channel
+==============  ===========  ==========================================
+
+The correction macro and accumulator A stand back to back with only their
+halos between them, and those rows are removed west of the side strip. Each
+unit is fenced into its region. An upper macro's outputs must be buffered
+within about 300 um of their pins (``A_DOUT`` allows 64 fF at 0.173 fF/um),
+which the channels allow. All partition pins are on the south edge, with
+the clock pins at its middle.
+
+The 150 um side strip on the east carries every net that joins two bands
+of the column. Such a net gets a buffer in the strip on its driver's side
+of the first macro and one in the strip beside each band of loads beyond,
+so each piece stays inside one band or runs up the strip (about 630 nets:
+the averager's results and the configuration to ``u_correct``, the
+corrected samples to ``u_covariance`` and the records back to the pins).
+Without these buffers the global router sends the nets straight over the
+macros, and the estimate of run 02 overflowed 1,861 gcells; with them it
+overflows none. clk_half reaches registers in three bands, so it gets a
+trunk buffer at its pin and a tap per band, in the strip above the first
+macro. The tree builder builds each band's tree below its tap, and delay
+cells at the taps bring the bands' mean arrivals together.
 
 Sizes
 ~~~~~
 
 The sizes follow from the synthesized area with scan (flow report
-``2_floorplan/derivation.txt``, run 02 in ``runs/``).
+``2_floorplan/derivation.txt``).
 
 ==============================  ==========================  =====================================
 Item                            Value                       Derivation
 ==============================  ==========================  =====================================
 Partition cell area with scan   478,243 um2                 synthesis, 35,251 cells
-Allowance for tree and repair   1.15                        recorded at freeze of the outline
+Allowance for tree and repair   1.15                        cell area after tree and repair over
+                                                            the scan netlist, 1.158 in run 03
 Partition core width            954.72 um                   macro 784.48 + side strip 150 + halos
-Partition core height           1,901.34 um                 regions at 0.68 density; area alone at
-                                                            56% gives 1,878.58
-Macro channels                  325, 284 and 53 um          from the area of the correction and
-                                                            covariance logic fenced under them
-Partition die                   963.36 x 1,916.46 um        core plus margins
-Planned utilization             54.8%                       478,243 x 1.15 / 1,003,833 um2 free
+Partition core height           1,878.66 um                 area at 56% with the allowance
+                                                            (regions at 0.68 density need 1,869.48)
+Macro channels                  325 um and 284 um           from the area of the correction and
+                                                            covariance logic fenced in them
+Partition die                   963.36 x 1,893.78 um        core plus 4 um margins
+Planned utilization             56.0%                       478,243 x 1.15 / 982,180 um2 free
 Top strip height                200 um                      area alone gives 98 um; a 102 um strip
                                                             overflowed 5,231 gcells on Metal3
-Die                             3,948.96 x 2,154.6 um       four partitions 25 um apart; 1.83:1,
-                                                            8.51 mm2
+Die                             see the freeze table        four partitions 25 um apart
 ==============================  ==========================  =====================================
 
-With the 150 um side strip and 50 um channels alone, the placer spread the
-correction and covariance logic on both sides of the macro column and the
-routing estimate overflowed 7,334 gcells. So the channels are sized from
-the logic that must sit beside each macro, and each unit is fenced into its
-region: ``u_correct`` under the correction macro, ``u_covariance`` under
-accumulator A, and the lanes, averager and control in the south.
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen with the outline below, which the routed runs were built
+on (the partition to GDS in run 04). After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and the record of
+the run that shows it.
+
+==============================  ======================================================
+Item                            Frozen value
+==============================  ======================================================
+Partition                       963.36 x 1,893.78 um (1,824,392 um2), 56% planned
+Partitions                      four in a row on the north edge, 25 um channels
+Top strip                       200.34 um of rows under the partitions
+Die                             3,948.96 x 2,131.92 um, 8,418,867 um2 (1.85:1)
+==============================  ======================================================
 
 Power
 -----

@@ -1,7 +1,8 @@
 # Both timing corners and the reports of the stages after the clock tree
 
 proc read_corner_libraries {} {
-    define_corners slow fast
+    set ::flow_corners {slow fast}
+    define_corners {*}$::flow_corners
     read_liberty -corner slow $::env(STD_LIB_SLOW)
     foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty -corner slow $lib }
     read_liberty -corner fast $::env(STD_LIB_FAST)
@@ -74,11 +75,65 @@ proc register_latencies {file} {
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
             dict for {corner time} $corners {
+                set time [expr {$time + [generated_offset $clock $corner]}]
                 puts $stream "$clock $corner [sta::get_full_name $pin] $time"
             }
         }
     }
     close $stream
+}
+
+# With both corners loaded, OpenSTA gives a generated clock the same source
+# latency at every corner, which puts clk_half 0.18 ns early at the slow
+# corner. The true arrival at the clock's own pin is rebuilt from the
+# master's arrival at the cell's input and the cell's delay at that corner,
+# and the difference (in seconds) is added to each arrival of the clock.
+proc generated_offset {clock corner} {
+    set clock [get_clocks $clock]
+    if {![$clock is_generated] || ![info exists ::flow_corners]} { return 0.0 }
+    set name [get_name $clock]
+    set pin [lindex [$clock sources] 0]
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set measured [dict get $found $name $corner]
+    foreach input [get_pins -of_objects [$pin instance] -filter "direction==input"] {
+        dict for {master corners} [::clock_arrival::at_vertex [lindex [$input vertices] 0] rise] {
+            if {$master eq $name || ![dict exists $corners $corner]} continue
+            utl::redirectStringBegin
+            report_edges -digits 6 -from $input -to $pin
+            set text [utl::redirectStringEnd]
+            if {![regexp {\^ -> \^ ([0-9.:]+)} $text -> delays]} {
+                error "no rising arc from [get_full_name $input] to [get_full_name $pin]"
+            }
+            set index [expr {2 * [lsearch $::flow_corners $corner]}]
+            set delays [split $delays :]
+            set cell [expr {([lindex $delays $index] + [lindex $delays $index+1]) / 2 * 1e-9}]
+            return [expr {[dict get $corners $corner] + $cell - $measured}]
+        }
+    }
+    error "no master clock reaches the cell of [get_full_name $pin]"
+}
+
+# Mean clock arrival over a list of pins at one corner in ns, generated
+# clocks corrected as above
+proc mean_pin_arrival {names corner} {
+    sta::worst_slack_cmd max
+    set offsets {}
+    set total 0.0
+    foreach name $names {
+        set pin [get_pins $name]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set time ""
+        dict for {clock corners} $found {
+            if {![dict exists $corners $corner]} continue
+            if {![dict exists $offsets $clock]} { dict set offsets $clock [generated_offset $clock $corner] }
+            set time [expr {[dict get $corners $corner] + [dict get $offsets $clock]}]
+            break
+        }
+        if {$time eq ""} { error "no clock reaches $name" }
+        set total [expr {$total + $time}]
+    }
+    return [expr {$total / [llength $names] * 1e9}]
 }
 
 # Clock arrival at one pin at one corner in ns, midway between early and late
@@ -87,7 +142,9 @@ proc pin_arrival {name corner} {
     sta::worst_slack_cmd max
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     dict for {clock corners} $found {
-        if {[dict exists $corners $corner]} { return [expr {[dict get $corners $corner] * 1e9}] }
+        if {[dict exists $corners $corner]} {
+            return [expr {([dict get $corners $corner] + [generated_offset $clock $corner]) * 1e9}]
+        }
     }
     error "no clock reaches $name"
 }

@@ -1,6 +1,8 @@
 # Clock tree and timing repair at both corners
 import json
+import math
 import os
+import re
 
 import odb
 
@@ -14,6 +16,16 @@ DELAY_CELL = "sg13g2_dlygate4sd1_1"
 MACRO_REACH = 150.0
 MACRO_BUFFER = "sg13g2_buf_8"
 PIN_DELAY_LIMIT = 30
+TRUNK_BUFFER = "sg13g2_buf_16"
+TRUNK_STEP = 200.0
+TRUNK_DEPTH = 20.0
+TRUNK_SPACING = 8.0
+ALIGN_HEAD = "sg13g2_buf_4"
+ALIGN_CELLS = (("sg13g2_dlygate4sd3_1", 0.6), ("sg13g2_buf_2", 0.05))
+ALIGN_LIMIT = 24
+ALIGN_TOLERANCE = 0.05
+PIN_DELAY_CELL = "sg13g2_buf_2"
+PIN_TOLERANCE = 0.1
 SITE_WIDTH = 0.48
 
 
@@ -82,7 +94,7 @@ def hang_macros(pins):
             # A macro far from every leaf gets a buffer of its own at its pin
             name = plain_name(iterm.getInst().getName()).replace("/", "_") + "_clock"
             buffer = odb.dbInst_create(block(), block().getDataBase().findMaster(MACRO_BUFFER), name)
-            branch = odb.dbNet_create(block(), name)
+            branch = odb.dbNet_create(block(), f"{name}_net")
             branch.setSigType("CLOCK")
             buffer.findITerm("A").connect(net)
             buffer.findITerm("X").connect(branch)
@@ -93,6 +105,273 @@ def hang_macros(pins):
         placed.append({"macro": plain_name(iterm.getInst().getName()), "net": net.getName(),
                        "driver_distance_um": round(to_um(reach), 1)})
     return placed
+
+
+def clock_roots():
+    """Net at the root of each top clock's tree, from CLOCK_ROOTS."""
+    return [pair.split(":") for pair in setting("CLOCK_ROOTS", "-").split() if pair != "-"]
+
+
+def detach_partitions(roots):
+    """The partitions' clock pins are left off the tree while it is built,
+    so that the tree holds the top's own registers only."""
+    nets = {net for _, net in roots}
+    detached = []
+    for inst in block().getInsts():
+        if inst.getMaster().getName() != setting("PARTITION", "-"):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getName() in nets:
+                detached.append((iterm, iterm.getNet().getName()))
+                iterm.disconnect()
+    return detached
+
+
+def driver_of(net):
+    return [term for term in net.getITerms() if term.getIoType() == "OUTPUT"][0]
+
+
+def output_net(inst):
+    outputs = [term for term in inst.getITerms() if term.getIoType() == "OUTPUT"]
+    return outputs[0].getNet() if outputs else None
+
+
+def is_clock_gate(inst):
+    return "lgcp" in inst.getMaster().getName()
+
+
+def is_tree_cell(inst):
+    return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+
+def tree_loads(net, through_gates, blocks=True):
+    """Clock pins of registers and, if asked, partitions below a net,
+    through buffers, delay cells and, if asked, clock gates."""
+    found = []
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        for term in net.getITerms():
+            if term.getIoType() != "INPUT":
+                continue
+            inst = term.getInst()
+            master = inst.getMaster().getName()
+            if (blocks and inst.getMaster().isBlock()) or master.startswith(("sg13g2_sdf", "sg13g2_df")):
+                found.append(f"{plain_name(inst.getName())}/{term.getMTerm().getName()}")
+            elif output_net(inst) is not None and (is_tree_cell(inst) or (through_gates and is_clock_gate(inst))):
+                pending.append(output_net(inst))
+    return sorted(found)
+
+
+def trunk_run(net, start, end, label):
+    """Trunk buffers from start to end, at most TRUNK_STEP apart and the
+    last one at end; returns the net that the last one drives. A net is
+    never named after its driver: the SPEF reader takes the net's nodes
+    (name:index) for pins of the instance, and drops their parasitics."""
+    distance = abs(end[0] - start[0]) + abs(end[1] - start[1])
+    count = max(1, math.ceil(distance / TRUNK_STEP))
+    master = block().getDataBase().findMaster(TRUNK_BUFFER)
+    for index in range(1, count + 1):
+        x = start[0] + (end[0] - start[0]) * index / count
+        y = start[1] + (end[1] - start[1]) * index / count
+        name = f"{label}_{index}"
+        buffer = odb.dbInst_create(block(), master, name)
+        branch = odb.dbNet_create(block(), f"{name}_net")
+        branch.setSigType("CLOCK")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(branch)
+        buffer.setLocation(to_dbu(x), to_dbu(y))
+        buffer.setPlacementStatus("PLACED")
+        net = branch
+    return net
+
+
+def trunk_branch(net, point, pins, height, label):
+    """Halves the pins at every level and runs to the middle of each half,
+    so that every pin is reached through the same length and buffers."""
+    middle = (sum(to_um(pin.getBBox().xCenter()) for pin in pins) / len(pins), height)
+    net = trunk_run(net, point, middle, label)
+    if len(pins) == 1:
+        pins[0].connect(net)
+        return
+    half = len(pins) // 2
+    trunk_branch(net, middle, pins[:half], height, f"{label}_0")
+    trunk_branch(net, middle, pins[half:], height, f"{label}_1")
+
+
+def build_trunks(detached):
+    """Each root net gets a trunk of its own to the partitions' pins of that
+    clock, along the strip's top rows: an H-tree flattened onto one line,
+    whose every pin sees the same buffers and wire. The builder would not
+    make one (CTS-0065 on a second run in the session). The trunk is far
+    shorter than the registers' tree, so each partition can be reached
+    early by the latency inside it."""
+    trunks = {}
+    roots = sorted({root for _, root in detached})
+    for order, root in enumerate(roots):
+        pins = sorted((iterm for iterm, net in detached if net == root), key=lambda iterm: iterm.getBBox().xCenter())
+        driver = driver_of(block().findNet(root)).getBBox()
+        height = to_um(min(pin.getBBox().yMin() for pin in pins)) - TRUNK_DEPTH - order * TRUNK_SPACING
+        label = f"{root.replace('/', '_')}_trunk"
+        trunk_branch(block().findNet(root), (to_um(driver.xCenter()), to_um(driver.yCenter())), pins, height, label)
+        trunks[root] = block().findInst(f"{label}_1")
+    return trunks
+
+
+def lift_gates(roots):
+    """With -no_insertion_delay the builder hangs each clock gate on a leaf
+    like a register, so the registers behind it came 0.7 ns late. Each gate
+    below a root is taken off its leaf and fed from the root by a short
+    branch of its own, which align_groups delays with the rest. Gates are
+    driven FANOUT_LIMIT at a time."""
+    branches = {}
+    master = block().getDataBase().findMaster(TRUNK_BUFFER)
+    for _, root in roots:
+        net = block().findNet(root)
+        gates = []
+        pending = [net]
+        while pending:
+            for term in pending.pop().getITerms():
+                inst = term.getInst()
+                if term.getIoType() != "INPUT" or output_net(inst) is None:
+                    continue
+                if is_clock_gate(inst):
+                    gates.append(term)
+                elif is_tree_cell(inst):
+                    pending.append(output_net(inst))
+        if not gates:
+            continue
+        gates.sort(key=lambda term: (term.getBBox().xCenter(), term.getBBox().yCenter()))
+        centre = (sum(to_um(term.getBBox().xCenter()) for term in gates) / len(gates),
+                  sum(to_um(term.getBBox().yCenter()) for term in gates) / len(gates))
+        driver = driver_of(net).getBBox()
+        label = f"{root.replace('/', '_')}_gates"
+        stem = trunk_run(net, (to_um(driver.xCenter()), to_um(driver.yCenter())), centre, label)
+        for index in range(0, len(gates), FANOUT_LIMIT):
+            group = gates[index:index + FANOUT_LIMIT]
+            name = f"{label}_fan_{index // FANOUT_LIMIT}"
+            buffer = odb.dbInst_create(block(), master, name)
+            fan = odb.dbNet_create(block(), f"{name}_net")
+            fan.setSigType("CLOCK")
+            buffer.findITerm("A").connect(stem)
+            buffer.findITerm("X").connect(fan)
+            buffer.setLocation(to_dbu(sum(to_um(term.getBBox().xCenter()) for term in group) / len(group)),
+                               to_dbu(sum(to_um(term.getBBox().yCenter()) for term in group) / len(group)))
+            buffer.setPlacementStatus("PLACED")
+            for term in group:
+                term.disconnect()
+                term.connect(fan)
+        branches[root] = block().findInst(f"{label}_1")
+    return branches
+
+
+def view_latency(pin):
+    """Latency inside the partition from one clock pin, in ns at the slow
+    corner: midway between the view's shortest and longest clock paths."""
+    with open(setting("MACRO_LIBS_SLOW").split()[0]) as handle:
+        text = handle.read()
+    start = re.search(r'pin\("?%s"?\)\s*{' % re.escape(pin), text)
+    if start is None:
+        raise RuntimeError(f"the partition's slow view has no pin {pin}")
+    end = text.find("pin(", start.end())
+    section = text[start.end():end if end > 0 else len(text)]
+    found = dict(re.findall(r'timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) {\s*values\("([\d.]+)"\)',
+                            section))
+    if set(found) != {"min", "max"}:
+        raise RuntimeError(f"the partition's slow view gives no clock tree latency for {pin}")
+    return (float(found["min"]) + float(found["max"])) / 2
+
+
+def clock_groups(roots, trunks, branches):
+    """The groups that align_groups brings together: below each root, its
+    own tree's registers, the registers behind its clock gates, and its
+    partitions, each with the pins that start the group."""
+    groups = []
+    for _, root in roots:
+        net = block().findNet(root)
+        side = [inst for inst in (trunks.get(root), branches.get(root)) if inst is not None]
+        driver = driver_of(net).getBBox()
+        loads = [f"{plain_name(term.getInst().getName())}/{term.getMTerm().getName()}" for term in net.getITerms()
+                 if term.getIoType() == "INPUT" and term.getInst() not in side]
+        groups.append({"label": root.replace("/", "_"), "loads": loads,
+                       "location": f"{to_um(driver.xMin()):.2f} {to_um(driver.yMax()) + 2:.2f}",
+                       "sinks": tree_loads(net, False, blocks=False),
+                       "latency": 0.0})
+        for kind, inst in (("gates", branches.get(root)), ("partitions", trunks.get(root))):
+            if inst is None:
+                continue
+            box = inst.getBBox()
+            sinks = tree_loads(output_net(inst), True)
+            groups.append({"label": f"{root.replace('/', '_')}_{kind}", "loads": [f"{inst.getName()}/A"],
+                           "location": f"{to_um(box.xMin()):.2f} {to_um(box.yMax()) + 2:.2f}", "sinks": sinks,
+                           "latency": sum(view_latency(pin.split("/")[-1]) for pin in sinks) / len(sinks)
+                           if kind == "partitions" else 0.0})
+    return groups
+
+
+def group_arrival(group):
+    """Mean arrival of a group at the slow corner in ns, with the latency
+    inside each partition added to its pin."""
+    pins = " ".join(f"{{{pin}}}" for pin in group["sinks"])
+    return float(tcl(f"mean_pin_arrival [list {pins}] slow")) + group["latency"]
+
+
+def align_groups(groups):
+    """Every group is delayed at its loads until its mean arrival meets
+    that of the latest group, at the slow corner. Each group first gets a
+    buffer of its own on the root, so that delaying one group no longer
+    changes the load on the root's driver, and the others with it. Delay
+    cells then close the gap to less than one of theirs: the first measures
+    the step, and those that fit the gap follow in one go. Buffers close
+    the rest one at a time, since their step varies with the slew they
+    take over. Cells are legalized before each measurement, because a pile
+    of them at one spot spreads out and adds the wire between them."""
+    if not groups:
+        return []
+    added = []
+    for group in groups:
+        name = f"{group['label']}_align_head"
+        pins = " ".join(f"{{{pin}}}" for pin in group["loads"])
+        tcl(f"insert_buffer -load_pins [get_pins [list {pins}]] -buffer_cell {ALIGN_HEAD} "
+            f"-location {{{group['location']}}} -buffer_name {name}")
+        added.append(name)
+    tcl("detailed_placement")
+    tcl("estimate_parasitics -placement")
+    before = {group["label"]: group_arrival(group) for group in groups}
+    target = max(before.values())
+    for group in groups:
+        arrival = before[group["label"]]
+        count = 0
+        for cell, least in ALIGN_CELLS:
+            step = None
+            while count < ALIGN_LIMIT:
+                gap = target - arrival
+                if step is None:
+                    batch = 1 if gap >= max(least, ALIGN_TOLERANCE) else 0
+                elif least > ALIGN_TOLERANCE:
+                    batch = math.floor(gap / step)
+                else:
+                    batch = 1 if gap > step / 2 else 0
+                if batch < 1:
+                    break
+                x, y = (float(value) for value in group["location"].split())
+                for _ in range(batch):
+                    name = f"{group['label']}_align_{count}"
+                    pins = " ".join(f"{{{pin}}}" for pin in group["loads"])
+                    tcl(f"insert_buffer -load_pins [get_pins [list {pins}]] -buffer_cell {cell} "
+                        f"-location {{{x + 4 * (count % 10):.2f} {y + 4 * (count // 10):.2f}}} -buffer_name {name}")
+                    added.append(name)
+                    count += 1
+                tcl("detailed_placement")
+                tcl("estimate_parasitics -placement")
+                later = group_arrival(group)
+                # A buffer behind a delay cell first mends its slew and adds
+                # little; the step is then measured again on the next one.
+                step = (later - arrival) / batch if later - arrival > ALIGN_TOLERANCE * batch / 2 else None
+                arrival = later
+        print(f"{group['label']}: {len(group['sinks'])} sinks at {before[group['label']]:.3f} ns, "
+              f"now {arrival:.3f} ns against {target:.3f} ns with {count} cells")
+    return added
 
 
 def balance_clocks(pairs):
@@ -120,8 +399,9 @@ def balance_clocks(pairs):
 def balance_pins(pairs):
     """At the top, the two clock pins of each partition must be reached
     together, so that its own crossings keep the budget it was closed with.
-    The earlier pin gets delay cells of its own until they meet. The first
-    cell measures the step, and the rest of the gap is closed in one go."""
+    The earlier pin gets buffers of its own until they are PIN_TOLERANCE
+    apart. The first buffer measures the step, and the rest of the gap is
+    closed in one go."""
     added = []
     partitions = [inst for inst in block().getInsts() if inst.getMaster().getName() == setting("PARTITION", "-")]
     for inst in partitions:
@@ -133,7 +413,7 @@ def balance_pins(pairs):
             cells = 0
             while cells < PIN_DELAY_LIMIT:
                 gap = abs(times[0] - times[1])
-                if gap < 0.05 or (step is not None and gap < step / 2):
+                if gap < PIN_TOLERANCE or (step is not None and gap < step / 2):
                     break
                 early = 0 if times[0] < times[1] else 1
                 count = 1 if step is None else max(1, round(gap / step))
@@ -142,7 +422,7 @@ def balance_pins(pairs):
                 location = f"{to_um(box.xCenter()):.2f} {to_um(box.yMin()) - 5:.2f}"
                 for _ in range(count):
                     cell = f"{name.replace('/', '_')}_{pins[early].split('/')[-1]}_delay_{cells}"
-                    tcl(f"insert_buffer -load_pins [get_pins {pins[early]}] -buffer_cell {DELAY_CELL} "
+                    tcl(f"insert_buffer -load_pins [get_pins {pins[early]}] -buffer_cell {PIN_DELAY_CELL} "
                         f"-location {{{location}}} -buffer_name {cell}")
                     added.append(cell)
                     cells += 1
@@ -309,6 +589,8 @@ def main():
     macros = macro_clock_pins()
     for iterm, _ in macros:
         iterm.disconnect()
+    roots = clock_roots()
+    detached = detach_partitions(roots)
     detoured, taps, column = [], {}, None
     if setting("DETOUR", "0") == "1":
         detoured = detour_crossings("detour_signal")
@@ -320,6 +602,8 @@ def main():
     trunk_buffers = sum(unbuffer_trunk(name) for name in taps)
     pin_taps(column, taps)
     hung = hang_macros(macros)
+    branches = lift_gates(roots)
+    trunks = build_trunks(detached)
     clock.lap("clock tree")
 
     # Port budgets now count from the tree's mean arrival
@@ -327,6 +611,7 @@ def main():
     tcl("estimate_parasitics -placement")
     delays = balance_bands(column, taps, reports) if taps else []
     delays += balance_clocks([pair.split(":") for pair in setting("BALANCE_CLOCKS", "-").split() if pair != "-"])
+    delays += align_groups(clock_groups(roots, trunks, branches))
     delays += balance_pins([pair.split(":") for pair in setting("BALANCE_PINS", "-").split() if pair != "-"])
     adopt_strays()
     tcl("detailed_placement")

@@ -61,7 +61,8 @@ class Column:
     def buffer(self, name, clock, upstream, location):
         master = block().getDataBase().findMaster(CLOCK_BUFFER if clock else SIGNAL_BUFFER)
         inst = odb.dbInst_create(block(), master, name)
-        net = odb.dbNet_create(block(), name)
+        # A net named like an instance makes its SPEF nodes read as pins
+        net = odb.dbNet_create(block(), f"{name}_net")
         if clock:
             net.setSigType("CLOCK")
         inst.findITerm("A").connect(upstream)

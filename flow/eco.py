@@ -19,7 +19,11 @@ def extract(database, spef):
     env = dict(os.environ, DATABASE=database, SPEF=spef)
     subprocess.run(["openroad", "-exit", "-no_splash", "flow/extract.tcl"], env=env, check=True,
                    stdout=subprocess.DEVNULL)
+    tcl("utl::teeStringBegin")
     tcl(f"read_spef {spef}")
+    log = tcl("utl::teeStringEnd")
+    if "STA-1652" in log:
+        raise RuntimeError(f"{spef} names nodes that are not in the design")
     tcl("read_flow_constraints")
 
 
@@ -79,7 +83,9 @@ def repair_round(reports, label):
     old = places()
     tcl("remove_fillers")
     tcl("global_route -start_incremental")
-    tcl(f"repair_timing -setup -hold_margin {setting('HOLD_MARGIN')}")
+    # Rebuffering on a routed net fails where its global route no longer
+    # reaches every pin (RSZ-0074), so setup is repaired by sizing alone
+    tcl(f"repair_timing -setup -skip_buffering -hold_margin {setting('HOLD_MARGIN')}")
     tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
     tcl("detailed_placement")
     new = places()
@@ -99,7 +105,7 @@ def repair_round(reports, label):
     antennas = antenna_nets(f"{reports}/{label}_antenna.rpt")
     if antennas:
         # Rerouted nets can break the antenna rule again
-        tcl(f"repair_antennas {DIODE} -iterations 5 -ratio_margin 10 -allow_congestion")
+        tcl(f"repair_antennas {DIODE} -iterations 1 -ratio_margin 10 -allow_congestion")
         detailed_route(reports, label)
         antennas = antenna_nets(f"{reports}/{label}_antenna.rpt")
     tcl(f"filler_placement {{{FILL}}}")

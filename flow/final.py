@@ -1,9 +1,29 @@
 # Final database, DEF, netlist and parasitics of a routed level, with its timing
 import json
 import os
+import re
 
 from measure import cell_area, latency_summary
 from session import block, setting, start, tcl
+
+
+def name_port_nets():
+    """A port's net must carry the port's name in the netlist. Where a strip
+    buffer took over an output port, the port sits on the buffer's net while
+    the net ahead of the buffer kept the port's name, and the written netlist
+    would join the two. The names are swapped."""
+    renamed = 0
+    for bterm in block().getBTerms():
+        net = bterm.getNet()
+        name = bterm.getName()
+        if net is None or net.getName() == name:
+            continue
+        other = block().findNet(name)
+        if other is not None:
+            other.rename(re.sub(r"\W", "_", name) + "_inner")
+        net.rename(name)
+        renamed += 1
+    return renamed
 
 
 def main():
@@ -15,6 +35,8 @@ def main():
     tcl("set ::clock_tree_built 1")
     tcl(f"read_constraints {setting('SDC_FUNC')}")
     tcl("apply_settings")
+
+    renamed = name_port_nets()
 
     # The database and the DEF go first, since extraction drops the
     # router's patches
@@ -48,6 +70,7 @@ def main():
         "cell_area_um2": round(total, 1),
         "utilization": round(total / free_area, 4),
         "signal_wire_um": round(wire / block().getDbUnitsPerMicron()),
+        "renamed_port_nets": renamed,
         "latency": latency_summary(os.path.join(reports, "latency.txt")),
     }
     with open(os.path.join(reports, "summary.json"), "w") as handle:

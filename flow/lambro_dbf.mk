@@ -31,8 +31,12 @@ export SCAN_DOMAINS = clk_main:u_clocks/u_gate_main/u_cell clk_half:u_clocks/u_g
 export SCAN_CHAINS = clk_main:0 clk_half:1 clk_qtr:2
 
 # Clock tree and repair. The builder's own use of the partition's insertion
-# delay pushed clk_half past 6 ns at the slow corner, so it is turned off.
-# Each partition's two clock pins are reached together.
+# delay pushed clk_half past 6 ns at the slow corner, so it is turned off,
+# and the tree at each root holds only our own registers. The clock gates
+# and the partitions' pins get branches of their own from each root, and
+# the groups are delayed to one arrival, the partitions counting the
+# latency inside them. Each partition's two clock pins are reached together.
 export CTS_FLAGS = -no_insertion_delay
+export CLOCK_ROOTS = clk_main:clk_main_gated clk_half:clk_half clk_qtr:clk_qtr
 export BALANCE_PINS = clk_main:clk_half
 export HOLD_MARGIN = 0.04

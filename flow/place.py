@@ -7,6 +7,8 @@ import odb
 import scan
 from session import Clock, block, plain_name, setting, start, tcl, to_dbu, to_um
 
+PARTITION_OUTPUT_BUFFER = "sg13g2_buf_8"
+
 
 def pairs(name):
     return [item.split(":") for item in setting(name).split()]
@@ -123,6 +125,25 @@ def utilization():
     }
 
 
+def buffer_partition_outputs():
+    """repair_design leaves a net driven by a partition's output pin as it
+    is, and the records run 1.5 mm to the merge, so each such net gets a
+    strong buffer beside its pin first. repair_design then treats the rest
+    of the net as any other."""
+    for inst in block().getInsts():
+        if inst.getMaster().getName() != setting("PARTITION", "-"):
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getIoType() != "OUTPUT" or net is None or net.getSigType() != "SIGNAL":
+                continue
+            box = iterm.getBBox()
+            name = f"{plain_name(inst.getName())}_{iterm.getMTerm().getName()}_out".replace("[", "_").replace("]", "")
+            tcl(f"insert_buffer -net {{{plain_name(net.getName())}}} -buffer_cell {PARTITION_OUTPUT_BUFFER} "
+                f"-location {{{to_um(box.xCenter()):.2f} {to_um(box.yMin()) - 8:.2f}}} "
+                f"-buffer_name {name} -net_name {name}_net")
+
+
 def main():
     reports = start("4_place")
     clock = Clock(reports)
@@ -168,6 +189,7 @@ def main():
     clock.lap("scan chains")
 
     # Repair and legalization
+    buffer_partition_outputs()
     tcl("estimate_parasitics -placement")
     tcl("repair_design")
     clock.lap("repair_design")

@@ -1,20 +1,37 @@
-# Flat timing and clock figures across the hierarchy, for openroad or sta
-#   CORNER=slow|fast MODE=func|shift openroad -exit scripts/flat_timing.tcl
-# Reads the final netlists and extracted parasitics that the sign-off runs
-# left in build/signoff/<level>/, links the top with its four partitions,
-# and reports setup and hold slack, insertion delay and skew per functional
-# clock, and the clock skew at every register pair that crosses between
-# clk_main and a divided clock, for each partition.
+# Flat timing and clock figures of a level with its partitions linked in
+#   TOP=lambro_dbf MODE=func CORNER=slow FIGURES=slack|clocks NETLISTS="..." \
+#   SPEF=top.spef PART_SPEF=part.spef OUT=dir sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 
-set corner $::env(CORNER)
+set top $::env(TOP)
 set mode $::env(MODE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set top_run build/signoff/lambro_dbf
-set part_run build/signoff/beam_part
-set out build/flat_timing/$mode/$corner
+set corner $::env(CORNER)
+set figures $::env(FIGURES)
+set out $::env(OUT)
 file mkdir $out
 
+proc fail {message} {
+    puts "FLAT FAIL: $message"
+    exit 1
+}
+
+if {$figures ni {slack clocks}} {
+    fail "FIGURES must be slack or clocks, not $figures"
+}
+
+# Inputs
+set netlists $::env(NETLISTS)
+set spefs [list $::env(SPEF)]
+if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
+    lappend spefs $::env(PART_SPEF)
+}
+foreach file [concat $netlists $spefs] {
+    if {![file exists $file]} {
+        fail "missing $file"
+    }
+}
+
 # Libraries of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
@@ -22,101 +39,221 @@ foreach size {512x64 64x64 1024x64} {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib
 }
 
-# Netlists and parasitics; every file must be there
-foreach file [list $top_run/layout/final.v $part_run/layout/final.v \
-        $top_run/parasitics/$corner.spef $part_run/parasitics/$corner.spef] {
-    if {![file exists $file]} {
-        puts "FLAT FAIL: missing $file"
-        exit 1
+# Netlists, linked flat, and parasitics by level
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+link_design $top
+set partitions [lmap cell [get_cells -quiet -filter "ref_name == beam_part"] {get_full_name $cell}]
+if {[llength $spefs] > 1 && [llength $partitions] != 4} {
+    fail "[llength $partitions] partitions linked in $top, expected 4"
+}
+read_spef [lindex $spefs 0]
+foreach partition $partitions {
+    read_spef -path $partition [lindex $spefs 1]
+}
+
+# Every driver with a load must have its parasitics. The report lists each
+# unannotated driver one space in and its loads two spaces in; a driver with
+# no load (a spare macro output, an unused input) is left out.
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
+set annotation [split [read [open $out/annotation.txt]] "\n"]
+if {[lsearch -regexp $annotation {^Found \d+ unannotated drivers}] < 0
+        || [lsearch -regexp $annotation {^Found \d+ partially unannotated drivers}] < 0} {
+    fail "no annotation summary in $out/annotation.txt"
+}
+if {[regexp {^Found (\d+)} [lsearch -inline -regexp $annotation {partially}] -> partial] && $partial} {
+    fail "$partial drivers partly without parasitics"
+}
+set loaded {}
+foreach line $annotation {
+    if {[regexp {^ (\S+)$} $line -> driver]} {
+        set current $driver
+    } elseif {[regexp {^  \S} $line] && [lsearch -exact $loaded $current] < 0} {
+        lappend loaded $current
     }
 }
-read_verilog $part_run/layout/final.v
-read_verilog $top_run/layout/final.v
-link_design lambro_dbf
-read_spef $top_run/parasitics/$corner.spef
-foreach beam {0 1 2 3} {
-    read_spef -path u_beam$beam $part_run/parasitics/$corner.spef
+if {[llength $loaded]} {
+    fail "[llength $loaded] drivers with loads but no parasitics, first [lindex $loaded 0]"
 }
 
 # Constraints of the mode, clocks propagated
 set ::clock_tree_built 1
-read_sdc constraints/lambro_dbf_$mode.sdc
+read_sdc constraints/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Slack
+# Each region is the top's own logic or one partition
+proc region {name} {
+    if {[regexp {^(u_beam\d+)/} $name -> partition]} {
+        return $partition
+    }
+    return $::top
+}
+
 set failed 0
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-report_checks -path_delay max -group_path_count 5 > $out/setup.txt
-report_checks -path_delay min -group_path_count 5 > $out/hold.txt
-puts [format "setup WNS %.3f ns, TNS %.3f ns" $setup [sta::total_negative_slack_cmd max]]
-puts [format "hold WNS %.3f ns, TNS %.3f ns" $hold [sta::total_negative_slack_cmd min]]
-if {$setup < 0 || $hold < 0} {
-    set failed 1
+set summary [open $out/$figures.txt w]
+proc result {line} {
+    puts $line
+    puts $::summary $line
+}
+proc miss {line} {
+    result "MISS $line"
+    set ::failed 1
 }
 
-# Insertion delay and skew of each functional clock at its registers
-proc clock_pins {clock} {
-    set pins {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        set clocks [get_property $pin clocks]
-        if {[lsearch -exact [get_property $clocks full_name] $clock] >= 0} {
-            lappend pins $pin
+# Slack. Path ends are freed by the next search, so each is read at once.
+if {$figures eq "slack"} {
+    result [format "%-6s %9s %10s  %s" check wns_ns violators worst_endpoint]
+    foreach {check delay} {setup max hold min} {
+        set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+        if {$worst eq ""} {
+            fail "no $check paths"
         }
+        set slack [get_property $worst slack]
+        set endpoint [get_full_name [get_property $worst endpoint]]
+        set violators [llength [find_timing_paths -path_delay $delay -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1]]
+        result [format "%-6s %9.3f %10d  %s" $check $slack $violators $endpoint]
+        if {$slack < 0} {
+            miss [format "%s slack %.3f ns at %s" $check $slack $endpoint]
+        }
+        report_checks -path_delay $delay -group_path_count 5 -digits 3 > $out/$check.txt
     }
-    return $pins
 }
 
-if {$mode == "func"} {
-    set report [open $out/clocks.txt w]
-    foreach clock {clk_main clk_half clk_qtr} {
-        set latest -1e9
-        set earliest 1e9
-        foreach pin [clock_pins $clock] {
+# Clock figures of the functional mode
+if {$figures eq "clocks"} {
+    if {$mode ne "func"} {
+        fail "clock figures are for the func mode"
+    }
+    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+
+    # Insertion delay and skew at the kit's flops; the SRAM clock pins hang
+    # off the tree apart and are judged by slack alone
+    proc is_flop {pin} {
+        set cell [get_cells -of_objects $pin]
+        expr {[string match sg13g2_* [get_property $cell ref_name]] && ![get_property $cell is_clock_gate]}
+    }
+
+    result [format "%-9s %-10s %9s %8s %8s %8s" clock region registers min_ns max_ns skew_ns]
+    foreach clock $clocks {
+        set arrivals [dict create]
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![is_flop $pin]} {
+                continue
+            }
+            if {[llength [get_property $pin clocks]] != 1} {
+                fail "[get_full_name $pin] has clocks [lmap c [get_property $pin clocks] {get_name $c}]"
+            }
             set arrival [get_property $pin arrival_max_rise]
-            set latest [expr {max($latest, $arrival)}]
-            set earliest [expr {min($earliest, $arrival)}]
+            dict lappend arrivals [region [get_full_name $pin]] $arrival
+            dict lappend arrivals all $arrival
         }
-        set line [format "%-9s insertion %.3f ns, skew %.3f ns" $clock $latest [expr {$latest - $earliest}]]
-        puts $line
-        puts $report $line
-        if {$latest > 5.1 || $latest - $earliest > 0.8} {
-            set failed 1
+        if {![dict exists $arrivals all]} {
+            fail "no registers on $clock"
+        }
+        dict for {where values} $arrivals {
+            set earliest [tcl::mathfunc::min {*}$values]
+            set latest [tcl::mathfunc::max {*}$values]
+            set skew [expr {$latest - $earliest}]
+            result [format "%-9s %-10s %9d %8.3f %8.3f %8.3f" $clock $where [llength $values] $earliest $latest $skew]
+            if {$latest > 5.1} {
+                miss [format "%s insertion %.3f ns in %s, limit 5.1" $clock $latest $where]
+            }
+            if {$skew > 0.8} {
+                miss [format "%s skew %.3f ns in %s, limit 0.8" $clock $skew $where]
+            }
         }
     }
 
-    # Crossing register pairs, by partition: launch and capture clock
-    # arrivals of every worst path between clk_main and a divided clock
-    foreach {from to} {clk_main clk_half clk_half clk_main clk_main clk_qtr clk_qtr clk_main} {
-        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-            -group_path_count 100000 -endpoint_path_count 1]
-        set worst [dict create]
-        foreach path $paths {
-            set start [get_property $path startpoint]
-            set end [get_property $path endpoint_clock_pin]
-            set where top
-            regexp {^(u_beam\d)/} [get_full_name $end] -> where
-            set launch [get_property $start arrival_max_rise]
-            set capture [get_property $end arrival_max_rise]
-            set skew [expr {abs($capture - $launch)}]
-            if {![dict exists $worst $where] || $skew > [dict get $worst $where]} {
-                dict set worst $where $skew
-            }
-        }
-        foreach where [lsort [dict keys $worst]] {
-            set line [format "crossing %s to %s in %s: skew %.3f ns" $from $to $where [dict get $worst $where]]
-            puts $line
-            puts $report $line
-            if {[dict get $worst $where] > 0.8} {
-                set failed 1
-            }
+    set unclocked 0
+    foreach pin [all_registers -clock_pins] {
+        if {[is_flop $pin] && ![llength [get_property $pin clocks]]} {
+            incr unclocked
         }
     }
-    close $report
+    if {$unclocked} {
+        miss "$unclocked flops without a clock"
+    }
+
+    # Crossings between clk_main and each divided clock: the worst skew over
+    # every launching and capturing register pair, by the capture's region
+    result ""
+    result [format "%-19s %-10s %8s %8s %8s" crossing region launches captures skew_ns]
+    foreach divided [lsearch -all -inline -not -exact $clocks clk_main] {
+        set crossed($divided) 0
+        foreach {from to} [list clk_main $divided $divided clk_main] {
+            set ends [lmap path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+                list [get_property $path endpoint_clock_pin] [get_property $path endpoint]
+            }]
+            set worst [dict create]
+            array unset launches
+            array unset captures
+            foreach end $ends {
+                lassign $end clock_pin endpoint
+                if {![is_flop $clock_pin]} {
+                    continue
+                }
+                set where [region [get_full_name $clock_pin]]
+                set capture [get_property $clock_pin arrival_max_rise]
+                foreach pin [get_fanin -to $endpoint -startpoints_only -flat] {
+                    if {![get_property $pin is_register_clock] || ![is_flop $pin]
+                            || [lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $from] < 0} {
+                        continue
+                    }
+                    set skew [expr {abs($capture - [get_property $pin arrival_max_rise])}]
+                    if {![dict exists $worst $where] || $skew > [dict get $worst $where]} {
+                        dict set worst $where $skew
+                    }
+                    set launches($where,[get_full_name $pin]) 1
+                    set captures($where,[get_full_name $clock_pin]) 1
+                }
+            }
+            if {![dict size $worst]} {
+                result [format "%-19s %-10s %8d %8d %8s" "$from>$to" - 0 0 -]
+                continue
+            }
+            incr crossed($divided)
+            dict for {where skew} $worst {
+                result [format "%-19s %-10s %8d %8d %8.3f" "$from>$to" $where \
+                    [llength [array names launches $where,*]] [llength [array names captures $where,*]] $skew]
+                if {$skew > 0.8} {
+                    miss [format "crossing %s to %s skew %.3f ns in %s, limit 0.8" $from $to $skew $where]
+                }
+            }
+        }
+        if {!$crossed($divided)} {
+            fail "no register crosses between clk_main and $divided"
+        }
+    }
+
+    # Each partition's two clock pins, at the first cell inside
+    result ""
+    result [format "%-10s %12s %12s %8s" partition clk_main_ns clk_half_ns diff_ns]
+    set blocks [expr {[llength $partitions] ? $partitions : [list ""]}]
+    foreach partition $blocks {
+        set prefix [expr {$partition eq "" ? "" : "$partition/"}]
+        set reached {}
+        foreach clock {clk_main clk_half} {
+            set loads [get_pins -quiet -of_objects [get_nets $prefix$clock] \
+                -filter "direction == input && is_hierarchical == 0 && is_port == 0"]
+            if {![llength $loads]} {
+                fail "no load on $prefix$clock"
+            }
+            lappend reached [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_max_rise}]]
+        }
+        set difference [expr {abs([lindex $reached 0] - [lindex $reached 1])}]
+        result [format "%-10s %12.3f %12.3f %8.3f" [expr {$partition eq "" ? $top : $partition}] {*}$reached $difference]
+        if {$difference > 0.15} {
+            miss [format "clock pins of %s %.3f ns apart, limit 0.15" $partition $difference]
+        }
+    }
 }
+close $summary
 
 if {$failed} {
-    puts "FLAT FAIL: $mode $corner"
+    puts "FLAT FAIL: $top $figures $mode $corner"
     exit 1
 }
-puts "FLAT PASS: $mode $corner"
+puts "FLAT PASS: $top $figures $mode $corner"

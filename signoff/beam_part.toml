@@ -27,7 +27,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["half_phase", "rst_main_n", "rst_half_n"]
 modes = ["func"]
-input_ns = [0.5, 4.0]
+input_ns = [0.5, 3.0]
 driver = "sg13g2_buf_4"
 
 # Record outputs to the merge registers in the top strip

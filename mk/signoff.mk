@@ -1,0 +1,125 @@
+# Sign-off runs of both levels and our own checks of what signoff does not judge
+
+CHECKS := build/checks
+PART_RUN := build/signoff/beam_part
+TOP_RUN := build/signoff/lambro_dbf
+FLAT := sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+LAYOUT_FIGURES := openroad -python -exit -no_splash -threads 4 scripts/layout_figures.py
+
+# The partition's final netlist and parasitics, from its sign-off run. Before
+# that run exists the flow's single extraction may stand in for both corners:
+#   make flat-timing-beam_part FLAT_NETLIST=build/beam_part/6_final.v FLAT_SPEF=build/beam_part/6_final.spef
+FLAT_NETLIST ?= $(PART_RUN)/layout/final.v
+part_spef = $(or $(FLAT_SPEF),$(PART_RUN)/parasitics/$(1).spef)
+
+SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat \
+    partition-utilization hold-buffer-area scan-shift fourstate
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) \
+    flat-timing flat-timing-beam_part flat-timing-bad \
+    clock-skew-flat clock-skew-flat-beam_part clock-skew-flat-bad \
+    partition-utilization partition-utilization-bad hold-buffer-area hold-buffer-area-bad
+
+# Both levels, their sign-off runs and every own check. A failed step does
+# not stop the later ones, but the target fails at the end.
+signoff:
+	+$(MAKE) --no-print-directory final-beam_part final-lambro_dbf
+	@mkdir -p $(CHECKS)
+	+@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/$$step.log 2>&1; then \
+	        echo "$$step: passed"; \
+	    else \
+	        echo "$$step: FAILED ($(CHECKS)/$$step.log)"; failed="$$failed $$step"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j 8 --out build/signoff/$*
+
+# A flat run takes the mode, corner, figures, the level's inputs and a report folder
+flat_run = mkdir -p $(5) && MODE=$(1) CORNER=$(2) FIGURES=$(3) OUT=$(5) $(4) $(FLAT) > $(5)/$(3).log 2>&1; \
+    status=$$?; tail -n 1 $(5)/$(3).log; exit $$status
+flat_top = TOP=lambro_dbf NETLISTS="$(PART_RUN)/layout/final.v $(TOP_RUN)/layout/final.v" \
+    SPEF=$(TOP_RUN)/parasitics/$(1).spef PART_SPEF=$(PART_RUN)/parasitics/$(1).spef
+flat_part = TOP=beam_part NETLISTS=$(FLAT_NETLIST) SPEF=$(call part_spef,$(1)) PART_SPEF=
+
+# Setup and hold across the hierarchy, both modes and corners
+flat-timing:
+	@failed=0; for run in func.slow func.fast shift.slow shift.fast; do \
+	    mode=$${run%.*}; corner=$${run#*.}; \
+	    ( $(call flat_run,$$mode,$$corner,slack,$(call flat_top,$$corner),$(CHECKS)/flat/lambro_dbf/$$run) ) || failed=1; \
+	done; exit $$failed
+
+flat-timing-beam_part:
+	@failed=0; for run in func.slow func.fast shift.slow shift.fast; do \
+	    mode=$${run%.*}; corner=$${run#*.}; \
+	    ( $(call flat_run,$$mode,$$corner,slack,$(call flat_part,$$corner),$(CHECKS)/flat/beam_part/$$run) ) || failed=1; \
+	done; exit $$failed
+
+# Insertion delay, skew, crossings and partition clock pins, both corners
+clock-skew-flat:
+	@failed=0; for corner in slow fast; do \
+	    ( $(call flat_run,func,$$corner,clocks,$(call flat_top,$$corner),$(CHECKS)/flat/lambro_dbf/func.$$corner) ) || failed=1; \
+	done; exit $$failed
+
+clock-skew-flat-beam_part:
+	@failed=0; for corner in slow fast; do \
+	    ( $(call flat_run,func,$$corner,clocks,$(call flat_part,$$corner),$(CHECKS)/flat/beam_part/func.$$corner) ) || failed=1; \
+	done; exit $$failed
+
+# Each flat check must fail on a damaged partition, for the damage we made
+BAD := $(CHECKS)/bad
+
+flat-timing-bad:
+	@mkdir -p $(BAD)/flat_timing
+	python3 tests/flat/add_capacitance.py $(call part_spef,slow) $(BAD)/flat_timing/slow.spef
+	! ( $(call flat_run,func,slow,slack,TOP=beam_part NETLISTS=$(FLAT_NETLIST) SPEF=$(BAD)/flat_timing/slow.spef PART_SPEF=,$(BAD)/flat_timing) )
+	@grep -q "^MISS setup slack\|^MISS hold slack" $(BAD)/flat_timing/slack.log || { cat $(BAD)/flat_timing/slack.log; \
+	    echo "flat_timing.tcl missed the loaded clock net"; exit 1; }
+	@echo "flat_timing.tcl failed on the loaded clock net, as it must"
+
+clock-skew-flat-bad:
+	@mkdir -p $(BAD)/clock_skew_flat
+	python3 tests/flat/break_clock_buffer.py $(FLAT_NETLIST) $(BAD)/clock_skew_flat/final.v
+	! ( $(call flat_run,func,slow,clocks,TOP=beam_part NETLISTS=$(BAD)/clock_skew_flat/final.v SPEF=$(call part_spef,slow) PART_SPEF=,$(BAD)/clock_skew_flat) )
+	@for fault in "MISS clk_main skew" "flops without a clock"; do \
+	    grep -q "$$fault" $(BAD)/clock_skew_flat/clocks.log || { cat $(BAD)/clock_skew_flat/clocks.log; \
+	        echo "flat_timing.tcl missed: $$fault"; exit 1; }; \
+	done
+	@echo "flat_timing.tcl failed on the broken clock tree, as it must"
+
+# Utilization of the routed partition and hold-buffer area of both levels
+DERIVATION = build/$(1)/reports/2_floorplan/derivation.json
+
+partition-utilization:
+	@mkdir -p $(CHECKS)
+	$(LAYOUT_FIGURES) utilization beam_part build/beam_part/6_final.odb $(call DERIVATION,beam_part) \
+	    $(CHECKS)/partition_utilization.json
+
+hold-buffer-area:
+	@mkdir -p $(CHECKS)/hold_buffer_area
+	@failed=0; for level in $(LEVELS); do \
+	    $(LAYOUT_FIGURES) hold $$level build/$$level/6_final.odb $(call DERIVATION,$$level) \
+	        $(CHECKS)/hold_buffer_area/$$level.json || failed=1; \
+	done; exit $$failed
+
+partition-utilization-bad:
+	@mkdir -p $(BAD)/partition_utilization
+	python3 tests/layout/wrong_area.py $(call DERIVATION,beam_part) $(BAD)/partition_utilization/derivation.json
+	! $(LAYOUT_FIGURES) utilization beam_part build/beam_part/6_final.odb $(BAD)/partition_utilization/derivation.json \
+	    $(BAD)/partition_utilization/figures.json > $(BAD)/partition_utilization/check.log 2>&1
+	@grep -q "^MISS free area" $(BAD)/partition_utilization/check.log || { cat $(BAD)/partition_utilization/check.log; \
+	    echo "layout_figures.py missed the wrong free area"; exit 1; }
+	@echo "layout_figures.py failed on the wrong free area, as it must"
+
+hold-buffer-area-bad:
+	@mkdir -p $(BAD)/hold_buffer_area
+	DATABASE=build/beam_part/6_final.odb DAMAGED=$(BAD)/hold_buffer_area/6_final.odb \
+	    openroad -exit -no_splash -threads 4 tests/layout/add_hold_buffers.tcl > $(BAD)/hold_buffer_area/damage.log 2>&1
+	! $(LAYOUT_FIGURES) hold beam_part $(BAD)/hold_buffer_area/6_final.odb $(call DERIVATION,beam_part) \
+	    $(BAD)/hold_buffer_area/figures.json > $(BAD)/hold_buffer_area/check.log 2>&1
+	@grep -q "^MISS hold buffers" $(BAD)/hold_buffer_area/check.log || { cat $(BAD)/hold_buffer_area/check.log; \
+	    echo "layout_figures.py missed the added hold buffers"; exit 1; }
+	@echo "layout_figures.py failed on the added hold buffers, as it must"
