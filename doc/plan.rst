@@ -289,9 +289,9 @@ Ports                           Clock     Input/output  Budget (ns, min and max)
 
 The resets were first given 4.0 ns outside. Inside the partition
 ``rst_half_n`` runs up the side strip to the correction unit, where it
-clears a counter through about ten gates, and the extracted partition
-missed that path by 0.64 ns (run 04), so the top's share is now 3.0 ns,
-which its reset registers in the strip meet with a buffered net.
+clears a counter through about ten gates, and the partition missed that
+path by 0.38 ns at global route (run 04), so the top's share is now 3.0 ns.
+The top times its own part of these paths against the partition's views.
 
 A ``bcast_sample`` bit is captured by a clk_main register one main period
 after its clk_half launch, so 3.5 ns outside leaves about 4.9 ns inside for

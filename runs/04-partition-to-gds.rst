@@ -4,10 +4,13 @@
 .. image:: img/beam_part_final.png
    :width: 300
 
-Both levels were taken through the clock tree, routing, timing repair on
-extracted parasitics and the final database with 8 threads. The partition's
-run is at commit ``58a41ab`` with the changes listed below; the figures come
-from the reports under ``build/beam_part/reports/`` of that run.
+The partition was taken through the clock tree, routing, timing repair on
+extracted parasitics and the final database with 8 threads, with the flow
+of commit ``2102722``. Its stages ran before the top's clock trunks and the
+buffers at the partitions' outputs were added to ``flow/cts.py`` and
+``flow/place.py``; both do nothing at the partition level. The figures come
+from the reports under ``build/beam_part/reports/`` and from the sign-off
+run in ``build/signoff/beam_part/``.
 
 Floorplan
 ---------
@@ -70,13 +73,21 @@ left no antenna net. The worst slack at the slow corner at global route was
 -0.463 ns (clk_main, a lane's multiplier) and -0.179 ns (clk_half); both
 came back once the layout was extracted:
 
-=========  =====  =========================  =========================
-Corner     Check  Extracted before repair    After the repair rounds
-=========  =====  =========================  =========================
-slow       setup  -0.135 (clk_half)          see the final table
-slow       hold   -0.146 (clk_half)
-fast       hold   -0.089 (clk_half)
-=========  =====  =========================  =========================
+=========  =====  ===============  ========  ========  =========
+Corner     Check  Before repair    Round 1   Round 2   Sign-off
+=========  =====  ===============  ========  ========  =========
+slow       setup  -0.135            -0.066    +0.051    -0.003
+slow       hold   -0.146            +0.040    +0.042    met
+fast       setup  +2.997            +3.025    +3.069    met
+fast       hold   -0.089            +0.010    +0.026    met
+=========  =====  ===============  ========  ========  =========
+
+Each round repairs setup by sizing and hold by buffers, and reroutes only
+the nets that changed (830 cells in round 1, 93 in round 2), with no router
+or antenna faults left. The sign-off column is the ``slack`` check of the
+full run, in functional mode, whose extraction takes the capacitance times
+1.12 at the slow corner, so one clk_half path of the covariance unit misses
+by 3 ps there.
 
 The worst setup path is ``rst_half_n`` into the correction unit's entry
 counter: the port, three fanout buffers, two strip buffers and about ten
@@ -89,8 +100,39 @@ shared its name with its driving buffer (the SPEF reader takes ``name:1``
 for a pin of that instance). Those nets now carry a ``_net`` suffix, and
 the repair stage stops when the reader reports such a node.
 
-Open
-----
+Sign-off run
+------------
 
-The full sign-off runs, the flat checks across the hierarchy and the run
-record follow in run 05.
+The full ``signoff run`` of the partition passed every check but two:
+
+* ``slack``: the 3 ps setup miss above, and hold in shift mode, where the
+  flow never repairs (-0.215 ns slow, -0.128 ns typical, -0.112 ns fast, 28
+  to 51 endpoints from ``rst_main_n``, ``bcast_first`` and others into
+  ``u_control``). In shift mode both clock pins carry the scan clock, so
+  paths between the clk_main and clk_half registers become same-edge paths.
+* ``electrical``: accumulator B's ``A_DIN`` inputs reach 0.704 ns of slew
+  (limit 0.595), ``rec_valid`` drives 339 fF (limit 300), the correction
+  macro's ``A_DOUT[3]`` sees 80 fF (limit 64) and one repair buffer drives
+  13 loads (limit 8).
+
+Both are for the next repair round: hold repair with the shift constraints
+loaded beside the functional ones, and ``repair_design`` on the routed
+database with the sign-off limits.
+
+Own checks on the final partition (``make`` targets in ``mk/signoff.mk``,
+with the flow's single extraction standing in for both corners):
+
+========================  ===========================  ==========
+Check                     Measured                     Limit
+========================  ===========================  ==========
+Utilization               56.63%                       54 to 58%
+Hold buffers              1.59% of cell area           under 10%
+Insertion (clk_main)      2.894 ns slow                5.1 ns
+Skew clk_half             0.666 ns slow, 0.244 fast    0.8 ns
+Skew clk_main             0.162 ns slow, 0.087 fast    0.8 ns
+clk_main to clk_half      0.376 ns slow                0.8 ns
+Scan shift                both chains (411, 2,413)     pass
+========================  ===========================  ==========
+
+The clk_half skew is within the block's 0.8 ns but above the 0.65 ns that
+the plan gives the partition, because the taps' trees end unevenly.

@@ -59,3 +59,13 @@ standard-cell area in um2.
      - 1,050
      - not run
      - 555,685
+   * - `04 <04-partition-to-gds.rst>`_
+     - ``2102722``
+     - ``beam_part``
+     - GDS, full sign-off run
+     - +0.051 (clk_half, flow extraction); -0.003 in sign-off
+     - 0
+     - -0.215 (shift, slow)
+     - 0
+     - see run 04
+     - 556,246

@@ -3,6 +3,10 @@ include = "signoff/beam_part.limits.toml"
 design = "designs/beam_part.json"
 patience = 2
 
+# Both clock pins are driven from the top's one clock tree: clk_half is
+# clk_main gated on every second edge, so the two keep a fixed phase
+related_clocks = [["clk_main", "clk_half"]]
+
 [files]
 synth = "build/beam_part/1_synth.v"
 odb = "build/beam_part/6_final.odb"
@@ -93,3 +97,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# The lanes count the stream order from bcast_start, and the gate count is
+# kept in seven bits (128 as zero), so these broadcast bits are not read.
+# The partition's clock gates take scan_en as their test enable, so
+# test_mode is a port of the scan plan that nothing inside reads.
+[[allow]]
+what = "unread_input"
+names = ["bcast_stream", "bcast_gates[7]", "test_mode"]
+reason = "stream order counted from bcast_start; gate count 1 to 128 held in seven bits; clock gates tested through scan_en"

@@ -11,16 +11,24 @@ lag-1 product of H) over a dwell to the moment processor. The top level
 generation, and four copies of one hardened partition `beam_part`, each with
 four SRAM macros.
 
-![Placed beam partition](runs/img/beam_part_place.png)
+![Routed beam partition](runs/img/beam_part_final.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-inserted and
-placed on the designed floorplan (run 02, commit `ca2e7b4`). Clock trees,
-routing, GDS and a full `signoff run` are not done yet, so every layout,
-extracted-timing, power and deck check is open. A first clock tree of the
-partition met its skew and hold-buffer shares (run 03), but its global
-route still overflows 1,050 gcells, so those stages have not landed. The
-figures below name the run that made them; runs are listed in
-`runs/runs.rst`, and every open item is in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen with the outline in
+`doc/plan.rst` (RTL freeze and outline): die 3,948.96 x 2,131.92 um
+(8,418,867 um2, 1.85:1), four partitions of 963.36 x 1,893.78 um in a row
+on the north edge, 25 um apart. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test.
+
+The partition is routed to GDS (run 04). Its full `signoff run` ended FAIL
+only because sixteen rows of `signoff/pending` named checks that passed
+(DRC and LVS among them); those rows are gone. Its real misses are timing
+(a 3 ps setup miss on one path at the slow corner, and hold in shift mode)
+and a few electrical limits, both listed in `signoff/pending`. Two more,
+unread broadcast inputs and the two clock pins not declared related, are
+now stated in `signoff/beam_part.toml` and pass in runs of their own. The
+top level is routed around the partition's views (run 05); its sign-off
+state is in `signoff/pending`. The figures below name the run that made
+them; runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -28,16 +36,18 @@ figures below name the run that made them; runs are listed in
 |---|---|---|---|
 | Throughput | at most 64 main cycles per snapshot | 64 | bench `workload`, commit `bd674b2` |
 | Input beat to beam accumulator | at most 10 half cycles | 7.5 by construction (`doc/plan.rst`), not measured | none |
-| Outline | about 2:1, partitions 25 um apart | 3948.96 x 2154.6 um (1.83:1), 25 um | run 02 |
-| Partition utilization | 54 to 58% final | 49.7% placed, before tree and repair | run 02 |
-| Setup at placement, slow corner | within 5% of each period | partition clk_half -0.334 ns, top clk_half -0.815 ns, all others met | run 02 |
-| Insertion delay | at most 5.1 ns per functional clock | no clock tree yet | open |
-| Skew | at most 0.8 ns | no clock tree yet | open |
-| Hold buffers | under 10% of cell area | no hold repair yet | open |
-| Static IR drop | 1.5% per level | not run | open |
+| Outline | about 2:1, partitions 25 um apart | 3948.96 x 2131.92 um (1.85:1), 25 um | run 04 |
+| Partition utilization | 54 to 58% final | 56.6% | run 04 |
+| Setup and hold, partition, func | met at every corner | flow extraction: met (slow setup +0.051 ns); sign-off extraction: slow setup -0.003 ns at one endpoint | run 04 |
+| Hold, partition, shift | met at every corner | -0.215 ns slow, -0.112 ns fast (28 to 51 endpoints) | run 04 |
+| Partition electrical limits | none over | 6 slew, 14 capacitance and 1 fanout pins over | run 04 |
+| Insertion delay | at most 5.1 ns per functional clock | partition alone 2.89 ns; flat figure in run 05 | run 04, 05 |
+| Skew | at most 0.8 ns | partition alone 0.67 ns (clk_half, slow) | run 04 |
+| Hold buffers | under 10% of cell area | partition 1.6% | run 04 |
+| Static IR drop | 1.5% per level | partition passes | run 04 |
 | Coverage | 90% of lines and branches | 100%, 100% at both levels | commit `bd674b2` |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 28/30 and 20/20, partition 26/30 and 18/20 | commit `bd674b2` |
-| Partition cells | planned 18,000 | 35,251 after synthesis with scan, LANES = 1 | runs 01 and 02 |
+| Partition cells | planned 18,000 | 39,896 routed (35,251 after synthesis with scan), LANES = 1 | runs 01 and 04 |
 
 The partition is larger than planned at any lane count, and one lane (eight
 beams per chip) was chosen as the nearest (run 01).
@@ -51,8 +61,10 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, bench, coverage and mutants at both levels, four-state run, partition flow through placement, early constraint checks, floorplan check |
-| `make place-beam_part` | partition from RTL to placement (`build/beam_part/`) |
-| `make place-lambro_dbf` | top level to placement, with the partition's abstract |
+| `make final-beam_part` | partition from RTL to GDS (`build/beam_part/`); stages are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` |
+| `make views-beam_part` | the partition's LEF and Liberty views, one corner a session |
+| `make final-lambro_dbf` | top level to GDS around the partition's views |
+| `make signoff` | both levels to GDS, both `signoff run`s and every own check (flat timing and clocks, utilization, hold-buffer area, scan shift, four-state), with a report per step in `build/checks/` |
 | `make fourstate` | four-state Icarus start-up run of the RTL |
 | `make scan-shift` | shift through every chain of the final netlists |
 
