@@ -11,7 +11,6 @@ from session import Clock, block, setting, start, tcl
 
 FILL = "sg13g2_fill_1 sg13g2_fill_2"
 DIODE = "sg13g2_antennanp"
-ECO_ROUNDS = 2
 
 
 def extract(database, spef):
@@ -133,7 +132,7 @@ def main():
 
     round = 0
     result = {}
-    while any(wns < 0 for wns, _ in figures.values()) and round < ECO_ROUNDS:
+    while any(wns < 0 for wns, _ in figures.values()) and round < setting("ECO_ROUNDS", 2, int):
         round += 1
         result = repair_round(reports, f"round_{round}")
         tcl(f"write_db {out}/5_3_eco.odb")

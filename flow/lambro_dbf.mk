@@ -40,3 +40,8 @@ export CTS_FLAGS = -no_insertion_delay
 export CLOCK_ROOTS = clk_main:clk_main_gated clk_half:clk_half clk_qtr:clk_qtr
 export BALANCE_PINS = clk_main:clk_half
 export HOLD_MARGIN = 0.04
+
+# Repair on the extracted layout. The top's first round met the flow's own
+# figures, but the antenna reroute after it stalled twice at 37 router
+# markers, so the top is left as routed and sign-off judges its slack.
+export ECO_ROUNDS = 0

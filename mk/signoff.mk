@@ -10,7 +10,9 @@ LAYOUT_FIGURES := openroad -python -exit -no_splash -threads 4 scripts/layout_fi
 # that run exists the flow's single extraction may stand in for both corners:
 #   make flat-timing-beam_part FLAT_NETLIST=build/beam_part/6_final.v FLAT_SPEF=build/beam_part/6_final.spef
 FLAT_NETLIST ?= $(PART_RUN)/layout/final.v
-part_spef = $(or $(FLAT_SPEF),$(PART_RUN)/parasitics/$(1).spef)
+# Sign-off names its parasitics after the Liberty corner (slow_1p08V_125C.spef)
+run_spef = $$(ls $(1)/parasitics/$(2)"_"*.spef 2>/dev/null || echo $(1)/parasitics/$(2).spef)
+part_spef = $(or $(FLAT_SPEF),$(call run_spef,$(PART_RUN),$(1)))
 
 SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat \
     partition-utilization hold-buffer-area scan-shift fourstate
@@ -42,7 +44,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 flat_run = mkdir -p $(5) && MODE=$(1) CORNER=$(2) FIGURES=$(3) OUT=$(5) $(4) $(FLAT) > $(5)/$(3).log 2>&1; \
     status=$$?; tail -n 1 $(5)/$(3).log; exit $$status
 flat_top = TOP=lambro_dbf NETLISTS="$(PART_RUN)/layout/final.v $(TOP_RUN)/layout/final.v" \
-    SPEF=$(TOP_RUN)/parasitics/$(1).spef PART_SPEF=$(PART_RUN)/parasitics/$(1).spef
+    SPEF=$(call run_spef,$(TOP_RUN),$(1)) PART_SPEF=$(call run_spef,$(PART_RUN),$(1))
 flat_part = TOP=beam_part NETLISTS=$(FLAT_NETLIST) SPEF=$(call part_spef,$(1)) PART_SPEF=
 
 # Setup and hold across the hierarchy, both modes and corners

@@ -69,3 +69,13 @@ standard-cell area in um2.
      - 0
      - see run 04
      - 556,246
+   * - `05 <05-top-to-gds.rst>`_
+     - ``23c3e76``
+     - ``lambro_dbf``
+     - GDS, sign-off without drc and lvs
+     - -0.311 (clk_half, views); -0.953 flat
+     - -0.661
+     - -0.231 (shift, slow)
+     - 0
+     - not run
+     - 245,864

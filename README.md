@@ -26,8 +26,11 @@ only because sixteen rows of `signoff/pending` named checks that passed
 and a few electrical limits, both listed in `signoff/pending`. Two more,
 unread broadcast inputs and the two clock pins not declared related, are
 now stated in `signoff/beam_part.toml` and pass in runs of their own. The
-top level is routed around the partition's views (run 05); its sign-off
-state is in `signoff/pending`. The figures below name the run that made
+top level is routed to GDS around the partition's views (run 05), not yet
+repaired on extracted parasitics. Two partial sign-off runs covered every
+check but drc and lvs: slack and electrical limits miss, and flat timing
+across the hierarchy misses setup on the partition reset by 0.95 ns and the
+5.1 ns insertion budget by up to 0.63 ns. The figures below name the run that made
 them; runs are listed in `runs/runs.rst`.
 
 ## Targets and results
@@ -41,10 +44,13 @@ them; runs are listed in `runs/runs.rst`.
 | Setup and hold, partition, func | met at every corner | flow extraction: met (slow setup +0.051 ns); sign-off extraction: slow setup -0.003 ns at one endpoint | run 04 |
 | Hold, partition, shift | met at every corner | -0.215 ns slow, -0.112 ns fast (28 to 51 endpoints) | run 04 |
 | Partition electrical limits | none over | 6 slew, 14 capacitance and 1 fanout pins over | run 04 |
-| Insertion delay | at most 5.1 ns per functional clock | partition alone 2.89 ns; flat figure in run 05 | run 04, 05 |
-| Skew | at most 0.8 ns | partition alone 0.67 ns (clk_half, slow) | run 04 |
-| Hold buffers | under 10% of cell area | partition 1.6% | run 04 |
-| Static IR drop | 1.5% per level | partition passes | run 04 |
+| Setup and hold, top, views | met at every corner | setup -0.311 ns, hold -0.089 ns (func), -0.231 ns (shift) | run 05 |
+| Flat timing across levels | met at every corner | func setup -0.953 ns slow, hold -0.010 ns fast; shift hold -0.204 ns | run 05 |
+| Insertion delay | at most 5.1 ns per functional clock | flat 5.730 ns (clk_main), 5.459 ns (clk_half), slow | run 05 |
+| Skew | at most 0.8 ns | flat 0.913 ns (clk_main), 0.642 ns (clk_half); crossings at most 0.741 ns | run 05 |
+| Partition clock pins | at most 0.15 ns apart | 0.107 ns | run 05 |
+| Hold buffers | under 10% of cell area | partition 1.6%, top 4.5% | runs 04, 05 |
+| Static IR drop | 1.5% per level | passes at both levels | runs 04, 05 |
 | Coverage | 90% of lines and branches | 100%, 100% at both levels | commit `bd674b2` |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 28/30 and 20/20, partition 26/30 and 18/20 | commit `bd674b2` |
 | Partition cells | planned 18,000 | 39,896 routed (35,251 after synthesis with scan), LANES = 1 | runs 01 and 04 |
