@@ -112,6 +112,9 @@ extraction takes the capacitance times 1.12 at this corner, which the
 flow's figures (4.78 ns) leave out, and the partition's trunk and taps cost
 about 0.7 ns of it. The fast-corner clock run did not finish in this run.
 
+A shift through all 11 chains of the final netlists (the top's three and
+two in each partition, ``make scan-shift``) passes.
+
 The flat setup miss is ``rst_half_n`` from the top's synchronizer into each
 partition's correction counter: the top uses more than its 3.0 ns share of
 the path, which the views do not show because the partition's arc is timed
