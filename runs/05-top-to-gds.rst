@@ -57,7 +57,10 @@ flow's own two-corner view, which puts divided clocks about 0.2 ns off. The
 first repair round met those figures, but the antenna reroute after it
 stalled at 37 router markers (twice, once for over 25 minutes), so the top
 is left as routed (``ECO_ROUNDS = 0`` in ``flow/lambro_dbf.mk``) and its
-slack is judged by sign-off. The final database has 14,108 cells and
+slack is judged by sign-off. The repair and final stages were then run
+with the flow's own scripts and settings outside make, because the added
+view inputs of the placement stage would have made make place the top
+again. The final database has 14,108 cells and
 245,864 um2 of cells (30.8% of the strip's free area). Hold buffers are
 680 cells, 11,104 um2 or 4.5% of the cell area.
 
