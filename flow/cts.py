@@ -7,7 +7,7 @@ import re
 import odb
 
 from measure import cell_area, latency_summary
-from session import Clock, block, plain_name, setting, start, tcl, to_dbu, to_um
+from session import Clock, add_buffer, block, plain_name, setting, start, tcl, to_dbu, to_um
 from detour import Column, detour_crossings
 from stray import adopt_strays
 
@@ -93,15 +93,9 @@ def hang_macros(pins):
         if to_um(reach) > MACRO_REACH:
             # A macro far from every leaf gets a buffer of its own at its pin
             name = plain_name(iterm.getInst().getName()).replace("/", "_") + "_clock"
-            buffer = odb.dbInst_create(block(), block().getDataBase().findMaster(MACRO_BUFFER), name)
-            branch = odb.dbNet_create(block(), f"{name}_net")
-            branch.setSigType("CLOCK")
-            buffer.findITerm("A").connect(net)
-            buffer.findITerm("X").connect(branch)
+            _, branch = add_buffer(MACRO_BUFFER, name, net, (box.xCenter(), box.yMin() - to_dbu(5.0)))
             iterm.disconnect()
             iterm.connect(branch)
-            buffer.setLocation(box.xCenter(), box.yMin() - to_dbu(5.0))
-            buffer.setPlacementStatus("PLACED")
         placed.append({"macro": plain_name(iterm.getInst().getName()), "net": net.getName(),
                        "driver_distance_um": round(to_um(reach), 1)})
     return placed
@@ -165,24 +159,13 @@ def tree_loads(net, through_gates, blocks=True):
 
 def trunk_run(net, start, end, label):
     """Trunk buffers from start to end, at most TRUNK_STEP apart and the
-    last one at end; returns the net that the last one drives. A net is
-    never named after its driver: the SPEF reader takes the net's nodes
-    (name:index) for pins of the instance, and drops their parasitics."""
+    last one at end; returns the net that the last one drives."""
     distance = abs(end[0] - start[0]) + abs(end[1] - start[1])
     count = max(1, math.ceil(distance / TRUNK_STEP))
-    master = block().getDataBase().findMaster(TRUNK_BUFFER)
     for index in range(1, count + 1):
         x = start[0] + (end[0] - start[0]) * index / count
         y = start[1] + (end[1] - start[1]) * index / count
-        name = f"{label}_{index}"
-        buffer = odb.dbInst_create(block(), master, name)
-        branch = odb.dbNet_create(block(), f"{name}_net")
-        branch.setSigType("CLOCK")
-        buffer.findITerm("A").connect(net)
-        buffer.findITerm("X").connect(branch)
-        buffer.setLocation(to_dbu(x), to_dbu(y))
-        buffer.setPlacementStatus("PLACED")
-        net = branch
+        _, net = add_buffer(TRUNK_BUFFER, f"{label}_{index}", net, (to_dbu(x), to_dbu(y)))
     return net
 
 
@@ -225,7 +208,6 @@ def lift_gates(roots):
     branch of its own, which align_groups delays with the rest. Gates are
     driven FANOUT_LIMIT at a time."""
     branches = {}
-    master = block().getDataBase().findMaster(TRUNK_BUFFER)
     for _, root in roots:
         net = block().findNet(root)
         gates = []
@@ -249,15 +231,9 @@ def lift_gates(roots):
         stem = trunk_run(net, (to_um(driver.xCenter()), to_um(driver.yCenter())), centre, label)
         for index in range(0, len(gates), FANOUT_LIMIT):
             group = gates[index:index + FANOUT_LIMIT]
-            name = f"{label}_fan_{index // FANOUT_LIMIT}"
-            buffer = odb.dbInst_create(block(), master, name)
-            fan = odb.dbNet_create(block(), f"{name}_net")
-            fan.setSigType("CLOCK")
-            buffer.findITerm("A").connect(stem)
-            buffer.findITerm("X").connect(fan)
-            buffer.setLocation(to_dbu(sum(to_um(term.getBBox().xCenter()) for term in group) / len(group)),
-                               to_dbu(sum(to_um(term.getBBox().yCenter()) for term in group) / len(group)))
-            buffer.setPlacementStatus("PLACED")
+            location = (to_dbu(sum(to_um(term.getBBox().xCenter()) for term in group) / len(group)),
+                        to_dbu(sum(to_um(term.getBBox().yCenter()) for term in group) / len(group)))
+            _, fan = add_buffer(TRUNK_BUFFER, f"{label}_fan_{index // FANOUT_LIMIT}", stem, location)
             for term in group:
                 term.disconnect()
                 term.connect(fan)

@@ -1,7 +1,7 @@
 # Buffers that take every net across the macro column through the side strip
 import odb
 
-from session import block, setting, tcl, to_dbu, to_um
+from session import add_buffer, block, setting, tcl, to_dbu, to_um
 
 SIGNAL_BUFFER = "sg13g2_buf_4"
 CLOCK_BUFFER = "sg13g2_buf_8"
@@ -59,17 +59,7 @@ class Column:
         return x, y
 
     def buffer(self, name, clock, upstream, location):
-        master = block().getDataBase().findMaster(CLOCK_BUFFER if clock else SIGNAL_BUFFER)
-        inst = odb.dbInst_create(block(), master, name)
-        # A net named like an instance makes its SPEF nodes read as pins
-        net = odb.dbNet_create(block(), f"{name}_net")
-        if clock:
-            net.setSigType("CLOCK")
-        inst.findITerm("A").connect(upstream)
-        inst.findITerm("X").connect(net)
-        inst.setLocation(*location)
-        inst.setPlacementStatus("PLACED")
-        return inst, net
+        return add_buffer(CLOCK_BUFFER if clock else SIGNAL_BUFFER, name, upstream, location, clock)
 
     def in_strip(self, term):
         box = list(term.getBPins())[0].getBBox() if isinstance(term, odb.dbBTerm) else term.getInst().getBBox()

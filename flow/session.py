@@ -3,6 +3,7 @@ import os
 import sys
 import time
 
+import odb
 import openroad
 from openroad import Design, Tech
 
@@ -42,6 +43,21 @@ def to_dbu(microns):
 
 def to_um(value):
     return value / dbu()
+
+
+def add_buffer(master, name, upstream, location, clock=True):
+    """A placed buffer driven by upstream, and the new net that it drives.
+    The net is never named after the buffer: the SPEF reader would take the
+    net's nodes (name:index) for pins of the instance and drop them."""
+    inst = odb.dbInst_create(block(), block().getDataBase().findMaster(master), name)
+    net = odb.dbNet_create(block(), f"{name}_net")
+    if clock:
+        net.setSigType("CLOCK")
+    inst.findITerm("A").connect(upstream)
+    inst.findITerm("X").connect(net)
+    inst.setLocation(*location)
+    inst.setPlacementStatus("PLACED")
+    return inst, net
 
 
 def plain_name(name):
