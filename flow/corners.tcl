@@ -24,6 +24,7 @@ proc read_flow_constraints {} {
     set test_pins [get_ports $::env(FREED_PINS)]
     unset_case_analysis $test_pins
     set_input_delay 0.0 {*}[at_mean_arrival clk_main] $test_pins
+    flow_limits
 }
 
 # Slack of every endpoint of one clock at one corner, as "count wns tns"
@@ -72,10 +73,14 @@ proc corner_report {reports} {
 # "clock corner pin seconds" each
 proc register_latencies {file} {
     set stream [open $file w]
+    set offsets {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
             dict for {corner time} $corners {
-                set time [expr {$time + [generated_offset $clock $corner]}]
+                if {![dict exists $offsets $clock $corner]} {
+                    dict set offsets $clock $corner [generated_offset $clock $corner]
+                }
+                set time [expr {$time + [dict get $offsets $clock $corner]}]
                 puts $stream "$clock $corner [sta::get_full_name $pin] $time"
             }
         }

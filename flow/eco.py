@@ -1,5 +1,8 @@
-# Timing repair on the routed level with extracted parasitics, rerouting
-# only the nets whose pins changed or moved
+# Timing and electrical repair on the routed level with extracted
+# parasitics, rerouting only the nets whose pins changed or moved. The
+# functional stage (ECO_MODE=func) repairs the limits of the Liberty views,
+# setup and hold; the shift stage (ECO_MODE=shift) runs after it, with the
+# shift constraints as sign-off reads them, and repairs hold only.
 import json
 import os
 import re
@@ -7,23 +10,29 @@ import subprocess
 
 import odb
 
-from session import Clock, block, setting, start, tcl
+from session import Clock, add_buffer, block, setting, start, tcl
 
 FILL = "sg13g2_fill_1 sg13g2_fill_2"
 DIODE = "sg13g2_antennanp"
 
 
-def extract(database, spef):
+STAGES = {"func": ("5_2_route", "5_3_eco"), "shift": ("5_3_eco", "5_3_shift")}
+
+
+def read_mode_constraints(mode):
+    if mode == "func":
+        tcl("read_flow_constraints")
+    else:
+        tcl(f"set ::clock_tree_built 1; read_constraints {setting('SDC_SHIFT')}")
+
+
+def extract(database, spef, mode):
     """Parasitics from a session of their own, then read into this one."""
     env = dict(os.environ, DATABASE=database, SPEF=spef)
     subprocess.run(["openroad", "-exit", "-no_splash", "flow/extract.tcl"], env=env, check=True,
                    stdout=subprocess.DEVNULL)
-    tcl("utl::teeStringBegin")
-    tcl(f"read_spef {spef}")
-    log = tcl("utl::teeStringEnd")
-    if "STA-1652" in log:
-        raise RuntimeError(f"{spef} names nodes that are not in the design")
-    tcl("read_flow_constraints")
+    tcl(f"read_parasitics {spef}")
+    read_mode_constraints(mode)
 
 
 def worst(reports, label):
@@ -35,7 +44,35 @@ def worst(reports, label):
         for line in handle:
             corner, check, clock, wns, tns, _ = line.split()
             figures[f"{check}/{corner}/{clock}"] = [float(wns), float(tns)]
+    figures["electrical"] = electrical_violators(f"{reports}/{label}/electrical.txt")
     return figures
+
+
+def electrical_violators(path):
+    """Pins over a slew, capacitance or fanout limit in report_check_types
+    -violators: one table row each, ending in VIOLATED."""
+    with open(path) as handle:
+        text = handle.read()
+    rows = [line for line in text.splitlines() if line.rstrip().endswith("(VIOLATED)")]
+    if "VIOLATED" in text and not rows:
+        raise RuntimeError(f"{path}: violations that no table row names")
+    return len(rows)
+
+
+def needs_repair(figures, mode):
+    """Setup must keep half of its margin, since sign-off's extraction reads
+    more capacitance than the flow's; hold must be met, and no pin may break
+    a limit of the views."""
+    setup_margin = setting("SETUP_MARGIN", 0.0, float)
+    for key, value in figures.items():
+        if key == "electrical":
+            continue
+        check, wns = key.split("/")[0], value[0]
+        if check == "hold" and wns < 0:
+            return True
+        if check == "setup" and mode == "func" and wns < setup_margin / 2:
+            return True
+    return mode == "func" and figures.get("electrical", 0) > 0
 
 
 def places():
@@ -52,41 +89,152 @@ def antenna_nets(path):
     return int(found.group(1))
 
 
+def marker_nets(path):
+    """Nets named by the router's markers ("srcs: net ...")."""
+    nets = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                for name in line.split()[1:]:
+                    net = block().findNet(name.removeprefix("net:"))
+                    if net is not None and net.getSigType() in ("SIGNAL", "CLOCK"):
+                        nets.add(net)
+    return nets
+
+
 def detailed_route(reports, label):
     """An ECO route can stop on a pin without an access point (DRT-1231),
     often on a net that repair never touched. That net loses its wires too
-    and the route is run again."""
-    for attempt in range(3):
+    and the route is run again. The router's search ends after ROUTE_ITERATIONS
+    passes: at the top, one such route went round for 25 minutes at 37
+    markers. The nets that the markers name then lose their wires and are
+    routed afresh."""
+    iterations = setting("ROUTE_ITERATIONS", 64, int)
+    for attempt in range(4):
         tcl("utl::teeStringBegin")
         try:
-            tcl(f"detailed_route -output_drc {reports}/{label}_drc.rpt -verbose 1")
+            tcl(f"detailed_route -output_drc {reports}/{label}_drc.rpt -droute_end_iter {iterations} -verbose 1")
             tcl("utl::teeStringEnd")
-            return
         except RuntimeError:
             log = tcl("utl::teeStringEnd")
             pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", log)
             if not pins:
                 raise
-        for pin in pins:
-            inst, _, term = pin.rpartition("/")
-            iterm = block().findInst(inst).findITerm(term) if block().findInst(inst) else None
-            if iterm is not None and iterm.getNet() is not None and iterm.getNet().getWire() is not None:
-                odb.dbWire_destroy(iterm.getNet().getWire())
-    raise RuntimeError(f"detailed_route still finds pins without access: {pins}")
+            for pin in pins:
+                inst, _, term = pin.rpartition("/")
+                iterm = block().findInst(inst).findITerm(term) if block().findInst(inst) else None
+                if iterm is not None and iterm.getNet() is not None and iterm.getNet().getWire() is not None:
+                    odb.dbWire_destroy(iterm.getNet().getWire())
+            continue
+        nets = marker_nets(f"{reports}/{label}_drc.rpt")
+        if not nets:
+            return
+        print(f"{label}: {len(nets)} nets at router markers lose their wires")
+        tcl("global_route -start_incremental")
+        for net in nets:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        tcl("global_route -end_incremental")
+    raise RuntimeError(f"detailed_route still ends with markers or pins without access, see {reports}/{label}_drc.rpt")
 
 
-def repair_round(reports, label):
+MEND_BUFFER = "sg13g2_buf_4"
+
+
+def limit_rows(path):
+    """(check, pin, limit, value) for each row of report_check_types
+    -violators, under its heading."""
+    rows = []
+    check = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("max "):
+                check = line.strip().removeprefix("max ")
+            elif line.rstrip().endswith("(VIOLATED)"):
+                if check not in ("slew", "fanout", "capacitance"):
+                    raise RuntimeError(f"{path}: a violation under no known heading: {line.strip()}")
+                rows.append((check, words[0], float(words[1]), float(words[2])))
+    return rows
+
+
+def mend_limits(path):
+    """Pins that the last extraction found over a limit, and that
+    repair_design on the placement estimate left, get a buffer of their own:
+    beside a driver over its capacitance, beside a load whose slew is over,
+    and for a driver over its fanout, a second buffer that takes the loads
+    beyond the limit. OpenSTA names a pin without the escapes that the
+    database keeps in some instance names."""
+    insts = {inst.getName().replace("\\", ""): inst for inst in block().getInsts()}
+    mended = 0
+    nets = set()
+    for check, name, limit, value in limit_rows(path):
+        inst_name, _, term = name.rpartition("/")
+        inst = insts.get(inst_name)
+        iterm = inst.findITerm(term) if inst is not None else None
+        if iterm is None or iterm.getNet() is None:
+            # A port: the next extraction reports it again
+            print(f"mend_limits: {name} is no connected instance pin, left as it is")
+            continue
+        net = iterm.getNet()
+        if check == "fanout" or not iterm.isOutputSignal():
+            loads = [other for other in net.getITerms() if other.isInputSignal()]
+            loads.sort(key=lambda other: (other.getBBox().xCenter(), other.getBBox().yCenter()))
+            moved = loads[:int(value - limit) + 1] if check == "fanout" else [iterm]
+            ports = []
+        else:
+            if net.getName() in nets:
+                continue
+            moved = [other for other in net.getITerms() if other.isInputSignal()]
+            ports = list(net.getBTerms())
+        nets.add(net.getName())
+        box = moved[0].getBBox() if check == "fanout" else iterm.getBBox()
+        _, new_net = add_buffer(MEND_BUFFER, f"mend_{check}_{mended}", net, (box.xCenter(), box.yCenter()),
+                                clock=False)
+        for load in moved:
+            load.disconnect()
+            load.connect(new_net)
+        for port in ports:
+            port.disconnect()
+            port.connect(new_net)
+        print(f"mend_limits: {name} ({check} {value} against {limit}): {len(moved)} loads behind a buffer")
+        mended += 1
+    return mended
+
+
+def repair_round(reports, label, mode, limits=None):
     """One round: repair with the extracted parasitics, then reroute what
-    moved. Cells that repair adds or resizes, and those that legalization
-    moves, lose their wires, and only their nets are routed again."""
+    moved. Cells that were there before and kept their size are locked
+    while the new and resized ones are legalized, so that only those move;
+    they lose their wires, and only their nets are routed again."""
     old = places()
+    status = {inst.getName(): inst.getPlacementStatus() for inst in block().getInsts()}
     tcl("remove_fillers")
     tcl("global_route -start_incremental")
-    # Rebuffering on a routed net fails where its global route no longer
-    # reaches every pin (RSZ-0074), so setup is repaired by sizing alone
-    tcl(f"repair_timing -setup -skip_buffering -hold_margin {setting('HOLD_MARGIN')}")
-    tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
+    hold_margin = setting("ECO_HOLD_MARGIN", setting("HOLD_MARGIN"))
+    mended = mend_limits(limits) if mode == "func" and limits else 0
+    if mode == "func":
+        # Rebuffering on a routed net fails where its global route no longer
+        # reaches every pin (RSZ-0074), so setup is repaired by sizing alone
+        tcl(f"repair_timing -setup -skip_buffering -setup_margin {setting('SETUP_MARGIN', 0.0, float)} "
+            f"-hold_margin {hold_margin}")
+    tcl(f"repair_timing -hold -hold_margin {hold_margin}")
+    if mode == "func":
+        # The limits last, with margins for sign-off's extraction. repair_design
+        # fails the same way on the routed nets (RSZ-0074), so it works from
+        # the placement estimate; the next round's extraction judges it.
+        tcl("estimate_parasitics -placement")
+        tcl(f"repair_design -slew_margin {setting('SLEW_MARGIN', 0, int)} -cap_margin {setting('CAP_MARGIN', 0, int)}")
+    locked = []
+    for inst in block().getInsts():
+        name = inst.getName()
+        if name in old and old[name] == (inst.getLocation(), inst.getMaster().getName()) \
+                and status[name] == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
     tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
     new = places()
     touched = {name for name, place in new.items() if old.get(name) != place}
     nets = set()
@@ -111,39 +259,42 @@ def repair_round(reports, label):
     tcl("global_connect")
     with open(f"{reports}/{label}_drc.rpt") as handle:
         markers = handle.read().count("violation type")
-    return {"changed_cells": len(touched), "rerouted_nets": len(nets), "router_markers": markers,
+    return {"mended_pins": mended, "changed_cells": len(touched), "rerouted_nets": len(nets), "router_markers": markers,
             "antenna_nets": antennas}
 
 
 def main():
-    reports = start("5_3_eco")
+    mode = setting("ECO_MODE", "func")
+    source, stage = STAGES[mode]
+    reports = start(stage)
     clock = Clock(reports)
     out = setting("OUT")
     tcl("source flow/corners.tcl")
     tcl("source flow/report.tcl")
-    tcl(f"load_corners {out}/5_2_route.odb")
-    tcl("read_flow_constraints")
+    tcl(f"load_corners {out}/{source}.odb")
+    read_mode_constraints(mode)
     tcl("apply_settings")
     tcl(f"set_routing_layers -signal {setting('MIN_LAYER')}-{setting('MAX_LAYER')}")
-    extract(f"{out}/5_2_route.odb", f"{out}/5_3_eco_0.spef")
+    extract(f"{out}/{source}.odb", f"{out}/{stage}_0.spef", mode)
     figures = worst(reports, "round_0")
-    summary = {"round_0": figures}
+    summary = {"mode": mode, "round_0": figures}
     clock.lap("load and extract")
 
+    rounds = setting("ECO_ROUNDS" if mode == "func" else "SHIFT_ROUNDS", 2 if mode == "func" else 1, int)
     round = 0
     result = {}
-    while any(wns < 0 for wns, _ in figures.values()) and round < setting("ECO_ROUNDS", 2, int):
+    while needs_repair(figures, mode) and round < rounds:
         round += 1
-        result = repair_round(reports, f"round_{round}")
-        tcl(f"write_db {out}/5_3_eco.odb")
-        extract(f"{out}/5_3_eco.odb", f"{out}/5_3_eco_{round}.spef")
+        result = repair_round(reports, f"round_{round}", mode, f"{reports}/round_{round - 1}/electrical.txt")
+        tcl(f"write_db {out}/{stage}.odb")
+        extract(f"{out}/{stage}.odb", f"{out}/{stage}_{round}.spef", mode)
         figures = worst(reports, f"round_{round}")
         summary[f"round_{round}"] = dict(result, **figures)
         clock.lap(f"round {round}")
 
     tcl(f"check_placement -verbose -report_file_name {reports}/placement.rpt")
     tcl(f"require_supply {reports}")
-    tcl(f"write_db {out}/5_3_eco.odb")
+    tcl(f"write_db {out}/{stage}.odb")
     with open(os.path.join(reports, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
     clock.lap("checks and writing")

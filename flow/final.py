@@ -31,7 +31,7 @@ def main():
     out = setting("OUT")
     tcl("source flow/corners.tcl")
     tcl("source flow/report.tcl")
-    tcl(f"load_corners {out}/5_3_eco.odb")
+    tcl(f"load_corners {out}/5_3_shift.odb")
     tcl("set ::clock_tree_built 1")
     tcl(f"read_constraints {setting('SDC_FUNC')}")
     tcl("apply_settings")
@@ -48,7 +48,7 @@ def main():
     tcl("define_process_corner -ext_model_index 0 X")
     tcl(f"extract_parasitics -ext_model_file {setting('PLATFORM_DIR')}/IHP_rcx_patterns.rules")
     tcl(f"write_spef {out}/6_final.spef")
-    tcl(f"read_spef {out}/6_final.spef")
+    tcl(f"read_parasitics {out}/6_final.spef")
 
     # The port budgets move with the extracted arrivals
     tcl(f"read_constraints {setting('SDC_FUNC')}")

@@ -41,7 +41,17 @@ export CLOCK_ROOTS = clk_main:clk_main_gated clk_half:clk_half clk_qtr:clk_qtr
 export BALANCE_PINS = clk_main:clk_half
 export HOLD_MARGIN = 0.04
 
-# Repair on the extracted layout. The top's first round met the flow's own
-# figures, but the antenna reroute after it stalled twice at 37 router
-# markers, so the top is left as routed and sign-off judges its slack.
-export ECO_ROUNDS = 0
+# Repair. The reset and phase nets run 4 mm along the partitions, and
+# within the views' default slew limit of 2.5 ns they got buf_1 and buf_2
+# stages with 1 to 2 ns edges (run 05), which made the reset path into the
+# partitions miss flat by 0.95 ns. Repair holds every net to 0.6 ns.
+export MAX_SLEW = 0.6
+
+# Repair on the extracted layout, with the margins of the partition. An
+# antenna reroute in run 05 went round for 25 minutes at 37 markers, so the
+# router stops after 20 passes and the nets at its markers are routed afresh.
+export ECO_ROUNDS = 2
+export SETUP_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ROUTE_ITERATIONS = 20

@@ -35,6 +35,29 @@ proc read_constraints {sdc} {
     }
 }
 
+# A slew limit of our own, tighter than the Liberty views' default, for
+# repair only: at the top, nets of several millimetres were buffered to
+# slews of 1 to 2 ns, within the default of 2.5 ns, and the partitions'
+# views are characterized for sharp edges at their pins
+proc flow_limits {} {
+    if {[info exists ::env(MAX_SLEW)] && $::env(MAX_SLEW) ne ""} {
+        set_max_transition $::env(MAX_SLEW) [current_design]
+    }
+}
+
+# Parasitics whose every node the reader can place. It only warns
+# (STA-1652) on a node that names no pin of the design, such as a net
+# named like an instance, and that net would then be timed without wires.
+proc read_parasitics {spef} {
+    utl::teeStringBegin
+    set failed [catch {read_spef $spef} message]
+    set log [utl::teeStringEnd]
+    if {$failed} { error "read_spef $spef: $message" }
+    if {[string first "STA-1652" $log] >= 0} {
+        error "$spef names nodes that are not in the design"
+    }
+}
+
 proc apply_settings {} {
     set_thread_count $::env(THREADS)
     set_dont_use $::env(DONT_USE)

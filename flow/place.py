@@ -161,6 +161,7 @@ def main():
     test_pins = "{" + setting("FREED_PINS") + "}"
     tcl(f"unset_case_analysis [get_ports {test_pins}]")
     tcl(f"set_input_delay 0.0 -clock clk_main [get_ports {test_pins}]")
+    tcl("flow_limits")
 
     with open(os.path.join(out, "reports", "2_floorplan", "derivation.json")) as handle:
         make_regions(json.load(handle).get("regions", []), to_dbu(2 * setting("MACRO_HALO", 0.0, float)))

@@ -30,7 +30,7 @@ close $stream
 set ::clock_tree_built 1
 read_constraints $sdc
 if {$source eq "6_final"} {
-    read_spef $::env(OUT)/6_final.spef
+    read_parasitics $::env(OUT)/6_final.spef
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement

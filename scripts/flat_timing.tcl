@@ -136,15 +136,23 @@ if {$figures eq "clocks"} {
     }
 
     result [format "%-9s %-10s %9s %8s %8s %8s" clock region registers min_ns max_ns skew_ns]
+    # all_registers -clock also returns the registers of the clocks that are
+    # generated from it, so each flop is counted under its own clock only
+    set counted 0
     foreach clock $clocks {
         set arrivals [dict create]
         foreach pin [all_registers -clock $clock -clock_pins] {
             if {![is_flop $pin]} {
                 continue
             }
-            if {[llength [get_property $pin clocks]] != 1} {
-                fail "[get_full_name $pin] has clocks [lmap c [get_property $pin clocks] {get_name $c}]"
+            set own [lmap c [get_property $pin clocks] {get_name $c}]
+            if {[llength $own] != 1} {
+                fail "[get_full_name $pin] has clocks $own"
             }
+            if {$own ne $clock} {
+                continue
+            }
+            incr counted
             set arrival [get_property $pin arrival_max_rise]
             dict lappend arrivals [region [get_full_name $pin]] $arrival
             dict lappend arrivals all $arrival
@@ -167,13 +175,20 @@ if {$figures eq "clocks"} {
     }
 
     set unclocked 0
+    set clocked 0
     foreach pin [all_registers -clock_pins] {
-        if {[is_flop $pin] && ![llength [get_property $pin clocks]]} {
+        if {![is_flop $pin]} continue
+        if {[llength [get_property $pin clocks]]} {
+            incr clocked
+        } else {
             incr unclocked
         }
     }
     if {$unclocked} {
         miss "$unclocked flops without a clock"
+    }
+    if {$counted != $clocked} {
+        fail "$counted flops counted under their clocks, $clocked flops clocked"
     }
 
     # Crossings between clk_main and each divided clock: the worst skew over
