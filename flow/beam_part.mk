@@ -45,14 +45,18 @@ export TAPPED_CLOCKS = clk_main clk_half
 export BALANCE_CLOCKS = clk_main:clk_half
 export HOLD_MARGIN = 0.04
 
-# Repair on the extracted layout. Sign-off extracts about 12% more
-# capacitance than the flow: run 04 met setup by 0.051 ns here and missed
-# by 0.003 ns there, and broke the SRAMs' slew and capacitance limits by up
-# to 18%. Setup keeps a margin of 0.1 ns, the limits one of 20%. Hold at
-# the correction macro came out 0.036 ns worse flat at the top (run 05)
-# than the partition's own 0.026 ns, so hold keeps 0.08 ns here.
+# Repair on the extracted layout, whose capacitance the flow takes times
+# 1.12 at the slow corner and 0.88 at the fast one, as sign-off does
+# (flow/parasitics.py). Run 04, with nominal wires, met setup by 0.051 ns
+# here and missed by 0.003 ns there, and broke the SRAMs' slew and
+# capacitance limits by up to 18%. Setup keeps a margin of 0.05 ns and
+# repair_design one of 20% on the placement estimate. Hold at the
+# correction macro came out 0.036 ns worse flat at the top (run 05) than
+# the partition's own 0.026 ns, so hold keeps 0.08 ns here.
+# Ports that carry a clock get no port buffer in repair
+export CLOCK_PORTS = clk_main clk_half
 export ECO_ROUNDS = 3
-export SETUP_MARGIN = 0.1
+export SETUP_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0.08

@@ -10,6 +10,7 @@ import subprocess
 
 import odb
 
+from parasitics import read_corner_parasitics
 from session import Clock, add_buffer, block, setting, start, tcl
 
 FILL = "sg13g2_fill_1 sg13g2_fill_2"
@@ -31,7 +32,7 @@ def extract(database, spef, mode):
     env = dict(os.environ, DATABASE=database, SPEF=spef)
     subprocess.run(["openroad", "-exit", "-no_splash", "flow/extract.tcl"], env=env, check=True,
                    stdout=subprocess.DEVNULL)
-    tcl(f"read_parasitics {spef}")
+    read_corner_parasitics(spef)
     read_mode_constraints(mode)
 
 
@@ -202,6 +203,51 @@ def mend_limits(path):
     return mended
 
 
+def is_buffer(iterm):
+    name = iterm.getInst().getMaster().getName()
+    return name.startswith("sg13g2_buf_") or name.startswith("sg13g2_dlygate")
+
+
+def mend_ports():
+    """Every switching port meets a buffer: an input's logic loads go behind
+    a buffer beside the pin, and an output driven by logic gets one ahead of
+    it. The clock ports (CLOCK_PORTS) are left to their trees, and the
+    diodes stay on the pin."""
+    clocks = set(setting("CLOCK_PORTS", "clk_main clk_half scan_clk").split())
+    mended = 0
+    for bterm in block().getBTerms():
+        net = bterm.getNet()
+        if net is None or net.getSigType() != "SIGNAL" or bterm.getName() in clocks:
+            continue
+        pins = bterm.getBPins()
+        box = pins[0].getBBox() if pins else None
+        if box is None:
+            continue
+        where = (box.xCenter(), box.yCenter())
+        if bterm.getIoType() == "INPUT":
+            logic = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not is_buffer(iterm)
+                     and iterm.getInst().getMaster().getName() != DIODE]
+            if not logic:
+                continue
+            _, new_net = add_buffer(MEND_BUFFER, f"mend_port_{mended}", net, where, clock=False)
+            for iterm in logic:
+                iterm.disconnect()
+                iterm.connect(new_net)
+        elif bterm.getIoType() == "OUTPUT":
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers or all(is_buffer(iterm) for iterm in drivers):
+                continue
+            # The port and its loads outside go behind a buffer beside the pin
+            inst, new_net = add_buffer(MEND_BUFFER, f"mend_port_{mended}", net, where, clock=False)
+            bterm.disconnect()
+            bterm.connect(new_net)
+        else:
+            continue
+        print(f"mend_ports: {bterm.getName()} gets a buffer")
+        mended += 1
+    return mended
+
+
 def repair_round(reports, label, mode, limits=None):
     """One round: repair with the extracted parasitics, then reroute what
     moved. Cells that were there before and kept their size are locked
@@ -213,11 +259,13 @@ def repair_round(reports, label, mode, limits=None):
     tcl("global_route -start_incremental")
     hold_margin = setting("ECO_HOLD_MARGIN", setting("HOLD_MARGIN"))
     mended = mend_limits(limits) if mode == "func" and limits else 0
+    mended += mend_ports() if mode == "func" else 0
     if mode == "func":
         # Rebuffering on a routed net fails where its global route no longer
         # reaches every pin (RSZ-0074), so setup is repaired by sizing alone
-        tcl(f"repair_timing -setup -skip_buffering -setup_margin {setting('SETUP_MARGIN', 0.0, float)} "
-            f"-hold_margin {hold_margin}")
+        # Buffer removal is left out too: it took the buffers off ports.
+        tcl(f"repair_timing -setup -skip_buffering -skip_buffer_removal "
+            f"-setup_margin {setting('SETUP_MARGIN', 0.0, float)} -hold_margin {hold_margin}")
     tcl(f"repair_timing -hold -hold_margin {hold_margin}")
     if mode == "func":
         # The limits last, with margins for sign-off's extraction. repair_design

@@ -4,6 +4,7 @@ import os
 import re
 
 from measure import cell_area, latency_summary
+from parasitics import read_corner_parasitics
 from session import block, setting, start, tcl
 
 
@@ -48,7 +49,8 @@ def main():
     tcl("define_process_corner -ext_model_index 0 X")
     tcl(f"extract_parasitics -ext_model_file {setting('PLATFORM_DIR')}/IHP_rcx_patterns.rules")
     tcl(f"write_spef {out}/6_final.spef")
-    tcl(f"read_parasitics {out}/6_final.spef")
+    # Writes 6_final_slow.spef and 6_final_fast.spef for the views too
+    read_corner_parasitics(f"{out}/6_final.spef")
 
     # The port budgets move with the extracted arrivals
     tcl(f"read_constraints {setting('SDC_FUNC')}")

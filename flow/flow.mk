@@ -57,7 +57,7 @@ PLACE_SETTINGS := PLACE_DENSITY MACRO_HALO FREED_PINS SCAN_DOMAINS SCAN_CHAINS M
 CTS_SETTINGS := DETOUR TAPPED_CLOCKS CTS_FLAGS CLOCK_ROOTS BALANCE_CLOCKS BALANCE_PINS HOLD_MARGIN FREED_PINS MIN_LAYER MAX_LAYER DONT_USE \
     MAX_SLEW THREADS
 ROUTE_SETTINGS := DETOUR FREED_PINS MIN_LAYER MAX_LAYER DONT_USE MAX_SLEW THREADS
-ECO_SETTINGS := ECO_ROUNDS HOLD_MARGIN ECO_HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN ROUTE_ITERATIONS FREED_PINS MIN_LAYER MAX_LAYER \
+ECO_SETTINGS := ECO_ROUNDS HOLD_MARGIN ECO_HOLD_MARGIN CLOCK_PORTS SETUP_MARGIN SLEW_MARGIN CAP_MARGIN ROUTE_ITERATIONS FREED_PINS MIN_LAYER MAX_LAYER \
     DONT_USE MAX_SLEW THREADS
 SHIFT_SETTINGS := SHIFT_ROUNDS HOLD_MARGIN ECO_HOLD_MARGIN ROUTE_ITERATIONS MIN_LAYER MAX_LAYER DONT_USE THREADS
 FINAL_SETTINGS := DESIGN
@@ -150,7 +150,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.sha
 	$(call run,5_2_route,$(OPENROAD_PYTHON) flow/route.py)
 
 # 7. Timing repair with extracted parasitics, and the ECO route it needs
-ECO_INPUTS := $(OUT)/5_2_route.odb flow/eco.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/eco.py flow/parasitics.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
     flow/report.tcl $(SDC_FUNC)
 
 $(OUT)/5_3_eco.sha: $(ECO_INPUTS) FORCE
@@ -160,7 +160,7 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sha
 	$(call run,5_3_eco,ECO_MODE=func $(OPENROAD_PYTHON) flow/eco.py)
 
 # 7b. Hold repair in scan shift, with sign-off's shift constraints
-SHIFT_INPUTS := $(OUT)/5_3_eco.odb flow/eco.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
+SHIFT_INPUTS := $(OUT)/5_3_eco.odb flow/eco.py flow/parasitics.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
     flow/report.tcl $(SDC_SHIFT)
 
 $(OUT)/5_3_shift.sha: $(SHIFT_INPUTS) FORCE
@@ -170,7 +170,7 @@ $(OUT)/5_3_shift.odb: $(OUT)/5_3_shift.sha
 	$(call run,5_3_shift,ECO_MODE=shift $(OPENROAD_PYTHON) flow/eco.py)
 
 # 8. Final database, netlist, parasitics and GDS
-FINAL_INPUTS := $(OUT)/5_3_shift.odb flow/final.py flow/measure.py flow/corners.tcl flow/session.py flow/load.tcl \
+FINAL_INPUTS := $(OUT)/5_3_shift.odb flow/final.py flow/parasitics.py flow/measure.py flow/corners.tcl flow/session.py flow/load.tcl \
     flow/report.tcl flow/stream.py flow/image.py $(SDC_FUNC) $(LAYOUTS)
 
 $(OUT)/6_final.sha: $(FINAL_INPUTS) FORCE

@@ -50,6 +50,8 @@ export MAX_SLEW = 0.6
 # Repair on the extracted layout, with the margins of the partition. An
 # antenna reroute in run 05 went round for 25 minutes at 37 markers, so the
 # router stops after 20 passes and the nets at its markers are routed afresh.
+# Ports that carry a clock get no port buffer in repair
+export CLOCK_PORTS = clk_main scan_clk
 export ECO_ROUNDS = 2
 export SETUP_MARGIN = 0.05
 export SLEW_MARGIN = 20

@@ -48,9 +48,10 @@ proc flow_limits {} {
 # Parasitics whose every node the reader can place. It only warns
 # (STA-1652) on a node that names no pin of the design, such as a net
 # named like an instance, and that net would then be timed without wires.
-proc read_parasitics {spef} {
+proc read_parasitics {spef {corner ""}} {
     utl::teeStringBegin
-    set failed [catch {read_spef $spef} message]
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set failed [catch {read_spef {*}$scope $spef} message]
     set log [utl::teeStringEnd]
     if {$failed} { error "read_spef $spef: $message" }
     if {[string first "STA-1652" $log] >= 0} {
