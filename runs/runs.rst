@@ -79,3 +79,13 @@ standard-cell area in um2.
      - 0
      - not run
      - 245,864
+   * - `06 <06-repair-both-modes.rst>`_
+     - ``708f276``
+     - ``beam_part``
+     - GDS, full sign-off run
+     - +0.102 (clk_half, flow); +0.074 in sign-off
+     - 0
+     - +0.057 in sign-off, both modes
+     - 0
+     - pass
+     - 560,062

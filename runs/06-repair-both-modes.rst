@@ -1,0 +1,164 @@
+06: repair in both modes, and the partition's slack signed off
+================================================================
+
+.. image:: img/beam_part_final.png
+   :width: 300
+
+This run repairs the routed partition of run 04 again, now in both modes
+and to the limits of the Liberty views, and builds the top around the
+new partition. The partition's stages up to routing were not run again:
+its database after routing is run 04's. The flow files changed since run
+04 (``flow/session.py``, ``flow/cts.py``, ``flow/place.py``,
+``flow/corners.tcl``, ``flow/load.tcl``) do not change what those stages
+do at the partition level (the clock-tree stage was rerun on run 04's
+placement in the previous round and gave identical reports; the others
+were read), so their stamps were written again by hand and make went on
+from the repair stage. A clean ``make`` runs every stage.
+
+Flow changes (commits ``6928bda`` and ``708f276``)
+--------------------------------------------------
+
+* ``flow/eco.py`` has two stages. ``5_3_eco`` repairs in functional mode:
+  setup by sizing with a margin (``SETUP_MARGIN``), hold with its own
+  margin (``ECO_HOLD_MARGIN``), then ``repair_design`` with 20% margins
+  on the placement estimate (it fails on the routed nets with RSZ-0074,
+  as rebuffering does). Pins that the last extraction still found over a
+  limit get a buffer of their own (``mend_limits``): beside a macro
+  output over its capacitance, beside a load whose slew is over, and a
+  second buffer for a driver over its fanout. ``5_3_shift`` then repairs
+  hold with the shift constraints exactly as sign-off reads them, since
+  OpenROAD holds one mode a session.
+* Cells that existed and kept their size are locked while new and resized
+  cells are legalized, so only those move and lose their wires.
+* A reroute stops after ``ROUTE_ITERATIONS`` passes, and the nets at the
+  router's remaining markers lose their wires and are routed again. At the
+  top, a reroute of run 05 had gone round for 25 minutes at 37 markers.
+* The top holds every net to 0.6 ns of slew in repair (``MAX_SLEW``): run
+  05's reset nets were buffered with ``buf_1`` and ``buf_2`` stages of 1 to
+  2 ns edges, within the views' default limit of 2.5 ns.
+* ``scripts/flat_timing.tcl`` counted the registers of the divided clocks
+  under clk_main as well, since ``all_registers -clock`` returns the
+  registers of generated clocks too. Each flop now counts under its own
+  clock only. Run 05's "clk_main skew 0.913 ns" was clk_main's latest
+  flop against clk_half's earliest; clk_main alone spreads 0.666 ns
+  across the die (run 05's netlists, read again). The damaged-tree case
+  (``make clock-skew-flat-bad``) still fails as it must.
+
+Partition
+---------
+
+Functional repair (``5_3_eco``), flow extraction at nominal capacitance:
+
+=====================  ===============  ==========
+Figure                 Before repair    Round 1
+=====================  ===============  ==========
+Setup, slow            -0.135 ns        +0.090 ns
+Hold, slow             -0.146 ns        +0.080 ns
+Hold, fast             -0.089 ns        +0.050 ns
+Pins over a limit      7                0
+=====================  ===============  ==========
+
+Round 1 put 7 buffers at limit pins, 360 hold buffers and 19 buffers from
+``repair_design``; 388 cells changed and 775 nets were routed again, with
+no router marker and no antenna net, in 20 minutes. One round was enough
+by the stage's own rules.
+
+Shift repair (``5_3_shift``), same extraction: hold -0.322 ns slow and
+-0.095 ns fast before, +0.156 ns and +0.073 ns after one round (74 cells
+changed, 148 nets rerouted, 22 minutes). The misses were the tester's
+inputs (``rst_main_n``, ``bcast_*``) into ``u_control``, timed from the
+scan clock's mean arrival.
+
+Final database: 40,145 cells, 560,062 um2 of cells, 57.02% of the free
+area; hold buffers 752 cells, 12,280 um2, 2.19% of the cell area
+(``make partition-utilization``, own check). Slack in the final stage:
+
+======  =====  ==========  ==========
+Corner  Check  clk_main    clk_half
+======  =====  ==========  ==========
+slow    setup  +0.278 ns   +0.102 ns
+slow    hold   +0.213 ns   +0.224 ns
+fast    setup  +3.208 ns   +3.079 ns
+fast    hold   +0.073 ns   +0.078 ns
+======  =====  ==========  ==========
+
+Sign-off run of the partition
+-----------------------------
+
+The full ``signoff run`` (``build/signoff/beam_part``, 55 minutes, drc
+3,300 s) passed every check but two:
+
+* ``slack`` passes on every item: setup +0.074 ns and hold +0.057 ns over
+  both modes and all corners. It is marked failed only because
+  ``signoff/pending`` still held a row for it, which is now removed.
+* ``electrical`` stays open, with far smaller misses than run 04: accumulator
+  B's ``A_WEN`` at 0.600 ns of slew against 0.595 (1 pin), the correction
+  macro's ``A_DOUT[11]`` at 69.4 fF against 64 (7 pins), and four ports that
+  meet logic without a buffer (``cfg_data[21]``, ``cfg_valid``, ``rec_req``,
+  ``scan_out[1]``). The first two are within the flow's nominal extraction
+  and over only at sign-off's 1.12 x capacitance; the ports lost their
+  buffers to setup repair's buffer removal.
+
+Since then (commit ``8c88216``) the flow reads its extraction at 1.12 x
+capacitance at the slow corner and 0.88 x at the fast one, as sign-off's
+corners do (``flow/parasitics.py``), keeps buffers in setup repair, and
+buffers every switching port in a repair round. That flow is being tried
+on the same routed partition in a build of its own; this record does not
+use it.
+
+Own checks on the final partition:
+
+==========================  ================================  ==========
+Check                       Measured                          Limit
+==========================  ================================  ==========
+Utilization                 57.02%                            54 to 58%
+Hold buffers                2.19% of cell area                under 10%
+Flat timing, func, slow     setup -0.423 ns, 18 endpoints      met
+Flat timing, other runs     func fast, shift slow and fast    met
+Clocks, partition alone     skew 0.622 ns (clk_half), 0.160   0.8 ns
+                            ns (clk_main); insertion at most
+                            2.925 ns; slow corner
+==========================  ================================  ==========
+
+The flat check reads the sign-off netlist and slow SPEF of this run in
+``sta``, and times the covariance unit's ``powers`` register into
+``power_h[26]`` 0.57 ns later than sign-off's own timing of the same
+endpoint (+0.108 ns there); each cell on the path is a few percent slower.
+The cause is not found yet, and the check's miss stands.
+
+Top level
+---------
+
+.. image:: img/lambro_dbf_final.png
+   :width: 500
+
+The top was built from its floorplan around the partition's views of this
+run (written one corner a session from the final database), with the flow
+of commit ``8c88216``: repair against the corner parasitics and buffers at
+ports in the repair stages, as above; the stages before them are those of
+``708f276``.
+
+==========================  =======================================
+Stage                       Figures
+==========================  =======================================
+Placement                   12,996 cells, 225,677 um2, 28.3% of the
+                            strip's free area (run 05: 12,049)
+Clock tree                  hold buffers 643 (4.05%); slow corner
+                            insertion clk_half 4.90 to 5.32 ns,
+                            clk_qtr 4.90 to 5.27 ns, clk_main 5.03 ns
+Global route                no overflow; slow setup +0.056 ns
+Detailed route              no marker; one antenna round, 728 diodes
+Repair, func (2 rounds)     before: setup -0.721 ns slow (reset path
+                            into ``ser_coef_write``), hold -0.154 ns;
+                            after: setup +0.098 ns, hold +0.040 ns,
+                            no pin over a view's limit; 58 pins mended
+Repair, shift (1 round)     hold -0.262 ns slow, -0.171 ns fast before;
+                            +0.125 ns and +0.041 ns after
+Final                       15,288 cells, 270,353 um2, 33.9%
+==========================  =======================================
+
+Both repair rounds and the shift round routed clean, with no antenna net:
+the marker rip-up was not needed. The slack figures of the repair stages
+are at the flow's corner parasitics (capacitance times 1.12 slow, 0.88
+fast). Stage times with 8 threads: placement 7 minutes, clock tree 16,
+routing 25, functional repair 24, shift repair 15, final 2.

@@ -19,18 +19,16 @@ four SRAM macros.
 on the north edge, 25 um apart. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The partition is routed to GDS (run 04). Its full `signoff run` ended FAIL
-only because sixteen rows of `signoff/pending` named checks that passed
-(DRC and LVS among them); those rows are gone. Its real misses are timing
-(a 3 ps setup miss on one path at the slow corner, and hold in shift mode)
-and a few electrical limits, both listed in `signoff/pending`. Two more,
-unread broadcast inputs and the two clock pins not declared related, are
-now stated in `signoff/beam_part.toml` and pass in runs of their own. The
-top level is routed to GDS around the partition's views (run 05), not yet
-repaired on extracted parasitics. Two partial sign-off runs covered every
-check but drc and lvs: slack and electrical limits miss, and flat timing
-across the hierarchy misses setup on the partition reset by 0.95 ns and the
-5.1 ns insertion budget by up to 0.63 ns. The figures below name the run that made
+The partition is routed to GDS (run 04) and repaired again in both modes
+and to the views' limits (run 06). Its full `signoff run` of run 06 passes
+every check but `electrical`, where one SRAM input is 5 ps over its slew
+limit, seven SRAM outputs up to 5.4 fF over their capacitance limit (both
+only at sign-off's 1.12 x capacitance) and four ports lack a buffer; its
+`slack` check passes on every item (setup +0.074 ns, hold +0.057 ns) and
+is marked failed only by a stale pending row, since removed. The top level
+is built around that partition (run 06, see `runs/runs.rst` for its state).
+Flat timing across the hierarchy misses setup on the top's reset path and
+the 5.1 ns insertion budget. The figures below name the run that made
 them; runs are listed in `runs/runs.rst`.
 
 ## Targets and results
@@ -40,16 +38,15 @@ them; runs are listed in `runs/runs.rst`.
 | Throughput | at most 64 main cycles per snapshot | 64 | bench `workload`, commit `bd674b2` |
 | Input beat to beam accumulator | at most 10 half cycles | 7.5 by construction (`doc/plan.rst`), not measured | none |
 | Outline | about 2:1, partitions 25 um apart | 3948.96 x 2131.92 um (1.85:1), 25 um | run 04 |
-| Partition utilization | 54 to 58% final | 56.6% | run 04 |
-| Setup and hold, partition, func | met at every corner | flow extraction: met (slow setup +0.051 ns); sign-off extraction: slow setup -0.003 ns at one endpoint | run 04 |
-| Hold, partition, shift | met at every corner | -0.215 ns slow, -0.112 ns fast (28 to 51 endpoints) | run 04 |
-| Partition electrical limits | none over | 6 slew, 14 capacitance and 1 fanout pins over | run 04 |
+| Partition utilization | 54 to 58% final | 57.0% | run 06 |
+| Setup and hold, partition | met at every corner, both modes | sign-off: setup +0.074 ns, hold +0.057 ns (func and shift) | run 06 |
+| Partition electrical limits | none over | 1 slew pin (0.600 against 0.595 ns), 7 capacitance pins (up to 69.4 against 64 fF), 4 ports without a buffer | run 06 |
 | Setup and hold, top, views | met at every corner | setup -0.311 ns, hold -0.089 ns (func), -0.231 ns (shift) | run 05 |
 | Flat timing across levels | met at every corner | func setup -0.953 ns slow, hold -0.010 ns fast; shift hold -0.204 ns | run 05 |
 | Insertion delay | at most 5.1 ns per functional clock | flat 5.730 ns (clk_main), 5.459 ns (clk_half), slow | run 05 |
-| Skew | at most 0.8 ns | flat 0.913 ns (clk_main), 0.642 ns (clk_half); crossings at most 0.741 ns | run 05 |
+| Skew | at most 0.8 ns | flat 0.666 ns (clk_main), 0.642 ns (clk_half); crossings at most 0.741 ns | run 05, read again in run 06 |
 | Partition clock pins | at most 0.15 ns apart | 0.107 ns | run 05 |
-| Hold buffers | under 10% of cell area | partition 1.6%, top 4.5% | runs 04, 05 |
+| Hold buffers | under 10% of cell area | partition 2.2%, top 4.5% | runs 06, 05 |
 | Static IR drop | 1.5% per level | passes at both levels | runs 04, 05 |
 | Coverage | 90% of lines and branches | 100%, 100% at both levels | commit `bd674b2` |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 28/30 and 20/20, partition 26/30 and 18/20 | commit `bd674b2` |
