@@ -84,7 +84,7 @@ it. Bench runs are named as in ``designs/lambro_dbf.json``.
      - Partition crossings closed without the clock difference that the top adds
      - high
      - source latency of 0 to 0.15 ns on both partition clock pins; top budget of 0.15 ns between them
-     - partition timing in both modes; flat clock check of run 05 (the partitions' clock pins reached at most 0.107 ns apart, crossings at most 0.741 ns of skew); flat hold in shift mode still misses (run 05)
+     - partition timing in both modes (sign-off, run 06); flat timing across both levels met in both modes at both corners, and flat clock check with the partitions' clock pins reached at most 0.072 ns apart and crossings at most 0.798 ns of skew (run 06)
    * - S4
      - Phase outputs pulse at 115 MHz while the block is in reset
      - medium

@@ -162,3 +162,48 @@ the marker rip-up was not needed. The slack figures of the repair stages
 are at the flow's corner parasitics (capacitance times 1.12 slow, 0.88
 fast). Stage times with 8 threads: placement 7 minutes, clock tree 16,
 routing 25, functional repair 24, shift repair 15, final 2.
+
+Sign-off run of the top
+-----------------------
+
+One ``signoff run --only`` of every check but ``drc``, ``mutants`` and
+``record`` (``build/signoff/lambro_dbf``, 15 minutes; mutants run in CI)
+and one of ``drc`` alone with two cores (``build/signoff/lambro_dbf.drc``),
+since the top's extra rules took about 13 GB each in run 05's attempt.
+Everything judged passes except:
+
+* ``clocks``: one register's clock pin (``pulse_first``) sees 156.8 ps of
+  slew at the typical corner, against 150 ps (1 of 1,702 pins).
+* ``levels`` stays open while the partition's run has ``electrical`` open.
+
+``slack`` (setup +0.787 ns, hold +0.072 ns, timed by the partition's
+views), ``electrical`` and ``lvs`` pass on every item; they were marked
+failed only by their pending rows, now removed. Sign-off notes that the
+partition's inputs are not checked for antennas, for want of
+``ANTENNAGATEAREA`` in its abstract; the flow puts a diode beside each
+(716), and the stricter antenna deck that would show them in the GDS was
+not run.
+
+Flat timing across the hierarchy (``make flat-timing``, own check), both
+levels' sign-off netlists and parasitics read flat in ``sta`` with the
+Liberty views that sign-off reads:
+
+=======  ======  ===========  ==========
+Mode     Corner  Setup        Hold
+=======  ======  ===========  ==========
+func     slow    +0.108 ns    +0.036 ns
+func     fast    +3.088 ns    +0.031 ns
+shift    slow    +22.039 ns   +0.176 ns
+shift    fast    +29.716 ns   +0.057 ns
+=======  ======  ===========  ==========
+
+All four pass; run 05's setup miss of 0.953 ns on the reset path is gone
+with the top's repair, and its hold misses with the shift stage.
+
+The flat check had read the kit's own Liberty files (revision 0.1.4 of the
+standard cells), while sign-off reads the flow platform's copies (0.1.3).
+With the kit's files the partition alone missed setup by 0.423 ns on the
+covariance unit's ``powers`` fan-out; with the platform's it reads
++0.074 ns, sign-off's figure to the picosecond. The check now reads the
+platform's views. The flow's own stages still read the kit's files, so
+their slack figures are a little pessimistic against sign-off's.

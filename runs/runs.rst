@@ -89,3 +89,13 @@ standard-cell area in um2.
      - 0
      - pass
      - 560,062
+   * - `06 <06-repair-both-modes.rst>`_
+     - ``8c88216``
+     - ``lambro_dbf``
+     - GDS, sign-off runs of every check but mutants and record
+     - +0.106 (clk_half, flow); +0.787 in sign-off; +0.108 flat
+     - 0
+     - +0.040 (flow, fast); +0.072 in sign-off
+     - 0
+     - see run 06
+     - 270,353

@@ -30,13 +30,19 @@ foreach file [concat $netlists $spefs] {
     }
 }
 
-# Libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Libraries of the corner: the flow platform's copies of the kit's views,
+# which sign-off's timing reads. The kit's own files are a later revision
+# (0.1.4 against 0.1.3 for the standard cells) and time some paths of the
+# partition 0.5 ns slower.
+set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-foreach size {512x64 64x64 1024x64} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib
+foreach file [list $lib/sg13g2_stdcell_$suffix.lib {*}[lmap size {512x64 64x64 1024x64} {
+        string cat $lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib}]] {
+    if {![file exists $file]} {
+        fail "missing $file"
+    }
+    read_liberty $file
 }
 
 # Netlists, linked flat, and parasitics by level

@@ -19,17 +19,18 @@ four SRAM macros.
 on the north edge, 25 um apart. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The partition is routed to GDS (run 04) and repaired again in both modes
-and to the views' limits (run 06). Its full `signoff run` of run 06 passes
-every check but `electrical`, where one SRAM input is 5 ps over its slew
-limit, seven SRAM outputs up to 5.4 fF over their capacitance limit (both
-only at sign-off's 1.12 x capacitance) and four ports lack a buffer; its
-`slack` check passes on every item (setup +0.074 ns, hold +0.057 ns) and
-is marked failed only by a stale pending row, since removed. The top level
-is built around that partition (run 06, see `runs/runs.rst` for its state).
-Flat timing across the hierarchy misses setup on the top's reset path and
-the 5.1 ns insertion budget. The figures below name the run that made
-them; runs are listed in `runs/runs.rst`.
+Both levels are routed to GDS and repaired in both modes and to the
+Liberty views' limits (run 06). The partition's full `signoff run` passes
+every check but `electrical`: one SRAM input is 5 ps over its slew limit
+and seven SRAM outputs up to 5.4 fF over their capacitance limit, both only
+at sign-off's 1.12 x capacitance, and four ports lack a buffer. The top,
+built around that partition, passes every check that was judged (`drc`
+was still running when this was written, see `runs/06-repair-both-modes.rst`)
+except one clock pin 6.8 ps over the 150 ps slew limit at the typical
+corner, and `levels`, which waits for the partition. Flat timing across
+the hierarchy is met in both modes at both corners; the flat insertion
+delay misses the 5.1 ns budget by up to 0.86 ns. The figures below name the
+run that made them; runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -40,14 +41,15 @@ them; runs are listed in `runs/runs.rst`.
 | Outline | about 2:1, partitions 25 um apart | 3948.96 x 2131.92 um (1.85:1), 25 um | run 04 |
 | Partition utilization | 54 to 58% final | 57.0% | run 06 |
 | Setup and hold, partition | met at every corner, both modes | sign-off: setup +0.074 ns, hold +0.057 ns (func and shift) | run 06 |
+| Top electrical limits | none over | none over; one clock pin at 156.8 ps of slew against 150 (typical) | run 06 |
 | Partition electrical limits | none over | 1 slew pin (0.600 against 0.595 ns), 7 capacitance pins (up to 69.4 against 64 fF), 4 ports without a buffer | run 06 |
-| Setup and hold, top, views | met at every corner | setup -0.311 ns, hold -0.089 ns (func), -0.231 ns (shift) | run 05 |
-| Flat timing across levels | met at every corner | func setup -0.953 ns slow, hold -0.010 ns fast; shift hold -0.204 ns | run 05 |
-| Insertion delay | at most 5.1 ns per functional clock | flat 5.730 ns (clk_main), 5.459 ns (clk_half), slow | run 05 |
-| Skew | at most 0.8 ns | flat 0.666 ns (clk_main), 0.642 ns (clk_half); crossings at most 0.741 ns | run 05, read again in run 06 |
-| Partition clock pins | at most 0.15 ns apart | 0.107 ns | run 05 |
-| Hold buffers | under 10% of cell area | partition 2.2%, top 4.5% | runs 06, 05 |
-| Static IR drop | 1.5% per level | passes at both levels | runs 04, 05 |
+| Setup and hold, top, views | met at every corner | sign-off: setup +0.787 ns, hold +0.072 ns (func and shift) | run 06 |
+| Flat timing across levels | met at every corner | func setup +0.108 ns slow, hold +0.031 ns fast; shift hold +0.057 ns fast | run 06 |
+| Insertion delay | at most 5.1 ns per functional clock | flat 5.956 ns (clk_main), 5.699 ns (clk_half), 5.406 ns (clk_qtr), slow | run 06 |
+| Skew | at most 0.8 ns | flat 0.684 ns (clk_main), 0.635 ns (clk_half); crossings at most 0.798 ns | run 06 |
+| Partition clock pins | at most 0.15 ns apart | 0.072 ns | run 06 |
+| Hold buffers | under 10% of cell area | partition 2.2%, top 5.0% | run 06 |
+| Static IR drop | 1.5% per level | passes at both levels | run 06 |
 | Coverage | 90% of lines and branches | 100%, 100% at both levels | commit `bd674b2` |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 28/30 and 20/20, partition 26/30 and 18/20 | commit `bd674b2` |
 | Partition cells | planned 18,000 | 39,896 routed (35,251 after synthesis with scan), LANES = 1 | runs 01 and 04 |
@@ -64,7 +66,7 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, bench, coverage and mutants at both levels, four-state run, partition flow through placement, early constraint checks, floorplan check |
-| `make final-beam_part` | partition from RTL to GDS (`build/beam_part/`); stages are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` |
+| `make final-beam_part` | partition from RTL to GDS (`build/beam_part/`); stages are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (repair in functional mode, then hold in scan shift), `final` |
 | `make views-beam_part` | the partition's LEF and Liberty views, one corner a session |
 | `make final-lambro_dbf` | top level to GDS around the partition's views |
 | `make signoff` | both levels to GDS, both `signoff run`s and every own check (flat timing and clocks, utilization, hold-buffer area, scan shift, four-state), with a report per step in `build/checks/` |
