@@ -113,18 +113,17 @@ Check                       Measured                          Limit
 ==========================  ================================  ==========
 Utilization                 57.02%                            54 to 58%
 Hold buffers                2.19% of cell area                under 10%
-Flat timing, func, slow     setup -0.423 ns, 18 endpoints      met
-Flat timing, other runs     func fast, shift slow and fast    met
-Clocks, partition alone     skew 0.622 ns (clk_half), 0.160   0.8 ns
+Flat timing, both modes     met at both corners; func slow    met
+                            setup +0.074 ns
+Clocks, partition alone     skew 0.620 ns (clk_half), 0.158   0.8 ns
                             ns (clk_main); insertion at most
-                            2.925 ns; slow corner
+                            2.902 ns; slow corner
 ==========================  ================================  ==========
 
-The flat check reads the sign-off netlist and slow SPEF of this run in
-``sta``, and times the covariance unit's ``powers`` register into
-``power_h[26]`` 0.57 ns later than sign-off's own timing of the same
-endpoint (+0.108 ns there); each cell on the path is a few percent slower.
-The cause is not found yet, and the check's miss stands.
+The flat check reads the sign-off netlist and SPEF of this run in ``sta``.
+Its first reading, with the kit's own Liberty files, missed setup by 0.423
+ns at the slow corner (see the top's section below for the cause); the
+figures above are with the Liberty views that sign-off reads.
 
 Top level
 ---------
@@ -207,3 +206,31 @@ covariance unit's ``powers`` fan-out; with the platform's it reads
 +0.074 ns, sign-off's figure to the picosecond. The check now reads the
 platform's views. The flow's own stages still read the kit's files, so
 their slack figures are a little pessimistic against sign-off's.
+
+Flat clock figures at the slow corner (``make clock-skew-flat``, own
+check, sign-off's Liberty views; excerpt in
+``runs/reports/06/lambro_dbf_clocks_slow.txt``):
+
+=========  ==========  ==========  ==========
+Clock      Min (ns)    Max (ns)    Skew (ns)
+=========  ==========  ==========  ==========
+clk_main   5.273       5.956       0.684
+clk_half   5.064       5.699       0.635
+clk_qtr    5.201       5.406       0.205
+=========  ==========  ==========  ==========
+
+Skew is met within each clock and at every crossing (at most 0.798 ns,
+clk_half into clk_main in ``u_beam3``), and each partition's two clock pins
+are reached within 0.072 ns of each other. Insertion misses the 5.1 ns
+budget by up to 0.86 ns. The partitions' pins are reached at 3.11 to 3.20
+ns; behind them the partition's own trees take up to 2.57 ns (clk_half)
+and 2.76 ns (clk_main). In the partition, clk_half goes through a trunk
+buffer, a delay cell at its band tap (about 0.5 ns) and six levels of
+buffers, and clk_main through eight delay cells (1.85 ns) that hold it to
+clk_half's mean arrival. At the top, the path to the pins is the clock
+mux, the root buffers, the clock gate, the alignment head and ten trunk
+buffers, plus up to 0.47 ns of delay that holds each partition's two pins
+together. Closing the budget needs both trees shorter: the partition's
+band taps balanced by the trees' own levels rather than delay cells, which
+then shortens the clk_main chain with it, and the top's pins fed from a
+common point near each partition.
