@@ -298,8 +298,12 @@ def repair_round(reports, label, mode, limits=None):
     tcl("global_route -end_incremental")
     detailed_route(reports, label)
     antennas = antenna_nets(f"{reports}/{label}_antenna.rpt")
-    if antennas:
-        # Rerouted nets can break the antenna rule again
+    for _ in range(3):
+        if not antennas:
+            break
+        # Rerouted nets can break the antenna rule again. One diode round
+        # left 2 nets in a trial of the partition's shift repair, so up to
+        # three are run.
         tcl(f"repair_antennas {DIODE} -iterations 1 -ratio_margin 10 -allow_congestion")
         detailed_route(reports, label)
         antennas = antenna_nets(f"{reports}/{label}_antenna.rpt")
