@@ -168,8 +168,9 @@ Sign-off run of the top
 One ``signoff run --only`` of every check but ``drc``, ``mutants`` and
 ``record`` (``build/signoff/lambro_dbf``, 15 minutes; mutants run in CI)
 and one of ``drc`` alone with two cores (``build/signoff/lambro_dbf.drc``),
-since the top's extra rules took about 13 GB each in run 05's attempt.
-Everything judged passes except:
+since the top's extra rules took about 13 GB each in run 05's attempt. The
+drc run had not ended when this record was written, about two hours in,
+so drc is not judged here. Everything judged passes except:
 
 * ``clocks``: one register's clock pin (``pulse_first``) sees 156.8 ps of
   slew at the typical corner, against 150 ps (1 of 1,702 pins).
@@ -234,3 +235,42 @@ together. Closing the budget needs both trees shorter: the partition's
 band taps balanced by the trees' own levels rather than delay cells, which
 then shortens the clk_main chain with it, and the top's pins fed from a
 common point near each partition.
+
+Trial: the partition's repair against corner parasitics
+-------------------------------------------------------
+
+The repair of commit ``8c88216`` and later (capacitance times 1.12 at the
+slow corner and 0.88 at the fast one, no buffer removal in setup repair, a
+buffer at every switching port, up to three antenna rounds) was run on the
+same routed partition (run 04's) in a build of its own, outside
+``build/``. It is not the partition of record: the top above is built
+around the partition of the sections before.
+
+======================  ====================  ====================
+Functional repair       Before                After round 3
+======================  ====================  ====================
+Setup, slow             -0.390 ns             +0.094 ns
+Hold, slow / fast       -0.088 / -0.126 ns    +0.095 / +0.080 ns
+Pins over a limit       23                    0
+======================  ====================  ====================
+
+Round 1 put buffers at 23 limit pins and 98 ports and changed 542 cells;
+rounds 2 and 3 changed 18 and 6. The three rounds took 37, 26 and 16
+minutes. At the slow corner the flow now reads 0.25 ns worse than with
+nominal wires, which is about the gap that run 04 saw between the flow and
+sign-off. Shift repair started at hold -0.191 ns slow and -0.096 ns fast;
+its reroute broke the antenna rule on 10 nets, and one diode round left
+2, which stopped the stage (hence the three rounds now).
+Two more diode rounds cleared them. After one shift round, hold was
++0.256 ns slow and +0.077 ns fast.
+
+The trial's final database has 40,335 cells, 562,820 um2 of cells (57.3%
+of the free area). A ``signoff run --only`` of placement, antenna,
+parasitics, electrical, slack, corners, constrained, clocks, sdc and routing
+on it (``build/signoff/beam_part.trial``, with a copy of the partition's
+configuration that names the trial's files) passed every one of them:
+``electrical`` 19 of 19 items, ``slack`` 30 of 30 with setup +0.176 ns and
+hold +0.091 ns. It was not a full run (drc, lvs and the rest were not run
+on it), so the partition is not signed off by it; the next round takes
+this flow as the partition of record, writes its views and builds the top
+around them.

@@ -24,10 +24,13 @@ Liberty views' limits (run 06). The partition's full `signoff run` passes
 every check but `electrical`: one SRAM input is 5 ps over its slew limit
 and seven SRAM outputs up to 5.4 fF over their capacitance limit, both only
 at sign-off's 1.12 x capacitance, and four ports lack a buffer. The top,
-built around that partition, passes every check that was judged (`drc`
-was still running when this was written, see `runs/06-repair-both-modes.rst`)
-except one clock pin 6.8 ps over the 150 ps slew limit at the typical
-corner, and `levels`, which waits for the partition. Flat timing across
+built around that partition, passes every check that was judged except
+one clock pin 6.8 ps over the 150 ps slew limit at the typical corner, and
+`levels`, which waits for the partition; its `drc` run had not ended after
+two hours and is not judged. A trial of the newer repair (commit `8c88216`,
+corner parasitics and port buffers) on the same routed partition passed
+`electrical` and `slack` in a partial sign-off run (setup +0.176 ns); it is
+the next partition of record. Flat timing across
 the hierarchy is met in both modes at both corners; the flat insertion
 delay misses the 5.1 ns budget by up to 0.86 ns. The figures below name the
 run that made them; runs are listed in `runs/runs.rst`.
