@@ -190,17 +190,19 @@ def mend_limits(path):
             ports = list(net.getBTerms())
         nets.add(net.getName())
         box = moved[0].getBBox() if check == "fanout" else iterm.getBBox()
-        _, new_net = add_buffer(MEND_BUFFER, f"mend_{check}_{first + mended}", net, (box.xCenter(), box.yCenter()),
-                                clock=False)
-        for load in moved:
-            load.disconnect()
-            load.connect(new_net)
-        for port in ports:
-            port.disconnect()
-            port.connect(new_net)
+        behind_buffer(f"mend_{check}_{first + mended}", net, (box.xCenter(), box.yCenter()), moved + ports)
         print(f"mend_limits: {name} ({check} {value} against {limit}): {len(moved)} loads behind a buffer")
         mended += 1
     return mended
+
+
+def behind_buffer(name, net, location, pins):
+    """A mend buffer driven by net at location, and the instance pins and
+    ports that move from net to the buffer's output."""
+    _, new_net = add_buffer(MEND_BUFFER, name, net, location, clock=False)
+    for pin in pins:
+        pin.disconnect()
+        pin.connect(new_net)
 
 
 def is_buffer(iterm):
@@ -214,6 +216,8 @@ def mend_ports():
     it. The clock ports (CLOCK_PORTS) are left to their trees, and the
     diodes stay on the pin."""
     clocks = set(setting("CLOCK_PORTS", "clk_main clk_half scan_clk").split())
+    # Numbered on from the port buffers of earlier rounds
+    first = sum(1 for inst in block().getInsts() if inst.getName().startswith("mend_port_"))
     mended = 0
     for bterm in block().getBTerms():
         net = bterm.getNet()
@@ -229,18 +233,13 @@ def mend_ports():
                      and iterm.getInst().getMaster().getName() != DIODE]
             if not logic:
                 continue
-            _, new_net = add_buffer(MEND_BUFFER, f"mend_port_{mended}", net, where, clock=False)
-            for iterm in logic:
-                iterm.disconnect()
-                iterm.connect(new_net)
+            behind_buffer(f"mend_port_{first + mended}", net, where, logic)
         elif bterm.getIoType() == "OUTPUT":
             drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
             if not drivers or all(is_buffer(iterm) for iterm in drivers):
                 continue
             # The port and its loads outside go behind a buffer beside the pin
-            inst, new_net = add_buffer(MEND_BUFFER, f"mend_port_{mended}", net, where, clock=False)
-            bterm.disconnect()
-            bterm.connect(new_net)
+            behind_buffer(f"mend_port_{first + mended}", net, where, [bterm])
         else:
             continue
         print(f"mend_ports: {bterm.getName()} gets a buffer")

@@ -30,9 +30,9 @@ close $stream
 set ::clock_tree_built 1
 read_constraints $sdc
 if {$source eq "6_final"} {
-    # The corner's copy that the final stage scaled, nominal at typical
-    set spef $::env(OUT)/6_final_$::env(CORNER).spef
-    read_parasitics [expr {[file exists $spef] ? $spef : "$::env(OUT)/6_final.spef"}]
+    # The corner's copy that the final stage scaled; typical is nominal
+    set suffix [expr {$::env(CORNER) eq "typ" ? "" : "_$::env(CORNER)"}]
+    read_parasitics $::env(OUT)/6_final$suffix.spef
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
