@@ -99,4 +99,8 @@ Known weaknesses
   check fails on a copy of the RTL with three more broadcast stages (10.5
   half cycles, ``make input-latency-bad``), and it fails, rather than
   passes, when no sum is seen, a value is unknown or the beat is taken at
-  the wrong edge. Only one beat position and one lane are measured.
+  the wrong edge. Only one beat position and one lane are measured. The
+  bench runs twice, on the RTL as Icarus reads it and on the same RTL
+  elaborated by yosys (``read_slang``) into plain Verilog, as the four-state
+  run reads it; both must pass with the same verdict line. That the check
+  fails when the two forms disagree has not been seen on a bad input.

@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
-"""Input-to-accumulator latency of lambro_dbf in Icarus Verilog."""
+"""Input-to-accumulator latency of lambro_dbf in Icarus Verilog.
+
+The bench runs twice: on the SystemVerilog RTL compiled by Icarus itself, and
+on the same RTL elaborated by yosys (read_slang) into plain Verilog, as the
+four-state run reads it. Both must give a verdict, pass and agree.
+"""
 import argparse
 import json
 import os
 import subprocess
 import sys
 
+import kit_models
+
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-kit = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2/libs.ref"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl", default=os.path.join(root, "rtl"))
@@ -15,34 +21,65 @@ parser.add_argument("--out", default=os.path.join(root, "build", "latency"))
 arguments = parser.parse_args()
 rtl = os.path.abspath(arguments.rtl)
 out = os.path.abspath(arguments.out)
-os.makedirs(out, exist_ok=True)
 
 # The design's file list, taken from the given RTL folder
 design = json.load(open(os.path.join(root, "designs", "lambro_dbf.json")))
 files = [os.path.join(rtl, os.path.basename(name)) for name in design["files"]]
+bench = os.path.join(root, "tests", "latency", "input_latency_tb.sv")
 
-sources = [
-    os.path.join(root, "tests", "latency", "input_latency_tb.sv"),
-] + files + [
-    f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-] + [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("512x64", "64x64", "1024x64")]
 
-# The kit's models and always_comb part-selects give "sorry" lines; keep them in a log
-with open(os.path.join(out, "iverilog.log"), "w") as log:
-    compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", os.path.join(out, "sim"),
-                               "-s", "input_latency_tb"] + sources, stderr=log)
-if compiled.returncode != 0:
-    print(open(os.path.join(out, "iverilog.log")).read(), end="")
-    sys.exit("LATENCY FAIL: the bench does not compile")
+def name(path, form):
+    """A probe's name under the bench: hierarchical in Icarus, one escaped name in yosys's flat netlist."""
+    return f"dut.{path}" if form == "icarus" else f"dut.\\{path} "
 
-result = subprocess.run(["vvp", "-n", os.path.join(out, "sim")], capture_output=True, text=True, timeout=120)
-with open(os.path.join(out, "latency.log"), "w") as log:
-    log.write(result.stdout + result.stderr)
-print(result.stdout, end="")
 
-verdicts = [line for line in result.stdout.splitlines() if line.startswith("LATENCY ")]
-if not verdicts:
-    print("LATENCY FAIL: the simulation gave no verdict")
-sys.exit(0 if result.returncode == 0 and len(verdicts) == 1 and verdicts[0].startswith("LATENCY PASS") else 1)
+def probes(form, folder):
+    """probes.vh: the beam accumulators (index 2p + b) and the input register."""
+    lines = []
+    for partition in range(4):
+        for beam, parity in enumerate(("even", "odd")):
+            lane = f"u_beam{partition}.g_lane[0].u_lane.{parity}"
+            lines.append(f"assign accumulator[{2 * partition + beam}] = "
+                         f"{{{name(lane + '_im', form)}, {name(lane + '_re', form)}}};")
+    lines.append(f"assign beat_valid = {name('u_deframer.beat_valid', form)};")
+    lines.append(f"assign beat_data = {name('u_deframer.beat_data', form)};")
+    with open(os.path.join(folder, "probes.vh"), "w") as handle:
+        handle.write("// Written by scripts/input_latency.py\n" + "\n".join(lines) + "\n")
+
+
+def measure(form, design_files):
+    """Compiles and runs the bench in out/FORM; returns its LATENCY line, or None."""
+    folder = os.path.join(out, form)
+    os.makedirs(folder, exist_ok=True)
+    probes(form, folder)
+    if form == "yosys":
+        design_files = [kit_models.elaborate(design_files, "lambro_dbf", folder)]
+    # The kit's models and always_comb part-selects give "sorry" lines; keep them in a log
+    with open(os.path.join(folder, "iverilog.log"), "w") as log:
+        compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-I", folder, "-o", os.path.join(folder, "sim"),
+                                   "-s", "input_latency_tb", bench] + design_files + kit_models.models(),
+                                  stderr=log)
+    if compiled.returncode != 0:
+        print(open(os.path.join(folder, "iverilog.log")).read(), end="")
+        print(f"LATENCY FAIL: the bench does not compile ({form})")
+        return None
+    result = subprocess.run(["vvp", "-n", os.path.join(folder, "sim")], capture_output=True, text=True,
+                            timeout=120)
+    with open(os.path.join(folder, "latency.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    print(f"-- {form}")
+    print(result.stdout, end="")
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith("LATENCY ")]
+    if result.returncode != 0 or len(verdicts) != 1:
+        print(f"LATENCY FAIL: the simulation gave {len(verdicts)} verdicts and exit {result.returncode} ({form})")
+        return None
+    return verdicts[0]
+
+
+verdicts = [measure(form, files) for form in ("icarus", "yosys")]
+if None in verdicts:
+    sys.exit(1)
+if verdicts[0] != verdicts[1]:
+    print(f"LATENCY FAIL: the two forms disagree: '{verdicts[0]}' against '{verdicts[1]}'")
+    sys.exit(1)
+sys.exit(0 if verdicts[0].startswith("LATENCY PASS") else 1)

@@ -12,8 +12,9 @@ import re
 import subprocess
 import sys
 
+import kit_models
+
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-kit = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2/libs.ref"
 level, netlists = sys.argv[1], [os.path.abspath(name) for name in sys.argv[2:]]
 out = os.path.join(root, "build", "scan_shift", level)
 os.makedirs(out, exist_ok=True)
@@ -61,15 +62,13 @@ with open(os.path.join(out, "scan_lengths.vh"), "w") as handle:
         handle.write(f"length[{index}] = {lengths[index]};\n")
 
 # Kit models without the scan flops, which tests/scan/scan_cells.v replaces
-cells = open(f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v").read()
+cells = open(kit_models.STDCELL).read()
 cells = re.sub(r"^module sg13g2_sdfrbpq_[12] \(.*?^endmodule", "", cells, flags=re.S | re.M)
 with open(os.path.join(out, "cells.v"), "w") as handle:
     handle.write(cells)
-macros = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("512x64", "64x64", "1024x64")]
 
-sources = [os.path.join(root, "tests", "scan", "scan_tb.v"), os.path.join(root, "tests", "scan", "scan_cells.v"),
-           os.path.join(out, "cells.v"), f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-           f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + macros + netlists
+sources = [os.path.join(root, "tests", "scan", "scan_tb.v"), os.path.join(root, "tests", "scan", "scan_cells.v")] \
+    + kit_models.models(stdcell=os.path.join(out, "cells.v")) + netlists
 with open(os.path.join(out, "iverilog.log"), "w") as log:
     subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-I", out, "-o", os.path.join(out, "sim"),
                     "-s", "scan_tb", f"-Pscan_tb.CHAINS={count}",

@@ -63,14 +63,12 @@ module input_latency_tb;
     // Beam accumulators, index 2p + b for beam b of partition p
     wire [7:0][57:0] accumulator;
 
-    assign accumulator[0] = {dut.u_beam0.g_lane[0].u_lane.even_im, dut.u_beam0.g_lane[0].u_lane.even_re};
-    assign accumulator[1] = {dut.u_beam0.g_lane[0].u_lane.odd_im, dut.u_beam0.g_lane[0].u_lane.odd_re};
-    assign accumulator[2] = {dut.u_beam1.g_lane[0].u_lane.even_im, dut.u_beam1.g_lane[0].u_lane.even_re};
-    assign accumulator[3] = {dut.u_beam1.g_lane[0].u_lane.odd_im, dut.u_beam1.g_lane[0].u_lane.odd_re};
-    assign accumulator[4] = {dut.u_beam2.g_lane[0].u_lane.even_im, dut.u_beam2.g_lane[0].u_lane.even_re};
-    assign accumulator[5] = {dut.u_beam2.g_lane[0].u_lane.odd_im, dut.u_beam2.g_lane[0].u_lane.odd_re};
-    assign accumulator[6] = {dut.u_beam3.g_lane[0].u_lane.even_im, dut.u_beam3.g_lane[0].u_lane.even_re};
-    assign accumulator[7] = {dut.u_beam3.g_lane[0].u_lane.odd_im, dut.u_beam3.g_lane[0].u_lane.odd_re};
+    wire         beat_valid;
+    wire  [47:0] beat_data;
+
+    // The probes into the design, whose names depend on how it was read:
+    // scripts/input_latency.py writes them for each form
+    `include "probes.vh"
 
     // Expected sums, {im, re} of 29 bits each
     function automatic logic [57:0] product(input logic [23:0] sample, input logic [23:0] weight);
@@ -150,8 +148,8 @@ module input_latency_tb;
         forever begin
             @(posedge clk_main);
             #1;
-            if (captured < 0 && dut.u_deframer.beat_valid === 1'b1
-                    && dut.u_deframer.beat_data === {SAMPLE_ODD, SAMPLE_EVEN})
+            if (captured < 0 && beat_valid === 1'b1
+                    && beat_data === {SAMPLE_ODD, SAMPLE_EVEN})
                 captured = edge_count;
             if (captured < 0 && edge_count < tracked_capture)
                 continue;
