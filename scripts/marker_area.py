@@ -41,13 +41,33 @@ index = layout.find_layer(layer_number, datatype)
 if index is None:
     sys.exit(f"AREA FAIL: {arguments.gds} has no layer {arguments.layer}")
 
+
+def whole_shapes(box):
+    """The merged shapes of the layer that touch the marker, each gathered in full.
+
+    The search starts 5 um around the marker and grows to the bounding box of
+    what it found (plus 5 um) until no found shape reaches the window's edge,
+    or the window holds the whole layout.
+    """
+    marker = db.Region(box.to_itype(layout.dbu))
+    window = box.enlarged(5.0, 5.0)
+    whole = top.dbbox()
+    while True:
+        region = db.Region(top.begin_shapes_rec_touching(index, window.to_itype(layout.dbu)))
+        region.merge()
+        touching = region.interacting(marker)
+        reach = touching.bbox().to_dtype(layout.dbu)
+        inner = window.enlarged(-0.01, -0.01)
+        inside = inner.contains(reach.p1) and inner.contains(reach.p2)
+        everything = window.contains(whole.p1) and window.contains(whole.p2)
+        if touching.is_empty() or inside or everything:
+            return touching
+        window = reach.enlarged(5.0, 5.0)
+
+
 failed = False
 for box in boxes:
-    window = box.enlarged(5.0, 5.0)
-    region = db.Region(top.begin_shapes_rec_touching(index, window.to_itype(layout.dbu)))
-    region.merge()
-    marker = db.Region(box.to_itype(layout.dbu))
-    touching = region.interacting(marker)
+    touching = whole_shapes(box)
     if touching.is_empty():
         print(f"MISS {arguments.rule} at {box}: no {arguments.layer} shape under the marker")
         failed = True
