@@ -2,7 +2,10 @@
 # parasitics, rerouting only the nets whose pins changed or moved. The
 # functional stage (ECO_MODE=func) repairs the limits of the Liberty views,
 # setup and hold; the shift stage (ECO_MODE=shift) runs after it, with the
-# shift constraints as sign-off reads them, and repairs hold only.
+# shift constraints as sign-off reads them, and repairs hold only, off the
+# nets that functional setup needs (flow/guard.tcl): in a rebuild of the
+# partition at eight threads, a delay cell that shift hold repair put on the
+# covariance unit's `powers` fan-out cost 0.42 ns of functional setup.
 import json
 import os
 import re
@@ -247,7 +250,24 @@ def mend_ports():
     return mended
 
 
-def repair_round(reports, label, mode, limits=None):
+def guard_nets(database, spef, path):
+    """Nets whose functional setup slack at the slow corner is under
+    GUARD_SLACK, from a session of its own with the functional constraints."""
+    env = dict(os.environ, DATABASE=database, SPEF_SLOW=re.sub(r"\.spef$", "_slow.spef", spef),
+               SPEF_FAST=re.sub(r"\.spef$", "_fast.spef", spef), GUARD_NETS=path,
+               GUARD_SLACK=str(setting("GUARD_SLACK", 1.0, float)))
+    subprocess.run(["openroad", "-exit", "-no_splash", "-threads", setting("THREADS"), "flow/guard.tcl"], env=env,
+                   check=True, stdout=subprocess.DEVNULL)
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    nets = [block().findNet(name) for name in names]
+    missing = [name for name, net in zip(names, nets) if net is None]
+    if missing:
+        raise RuntimeError(f"guarded nets not in the database: {missing[:5]}")
+    return nets
+
+
+def repair_round(reports, label, mode, limits=None, guarded=()):
     """One round: repair with the extracted parasitics, then reroute what
     moved. Cells that were there before and kept their size are locked
     while the new and resized ones are legalized, so that only those move;
@@ -265,7 +285,13 @@ def repair_round(reports, label, mode, limits=None):
         # Buffer removal is left out too: it took the buffers off ports.
         tcl(f"repair_timing -setup -skip_buffering -skip_buffer_removal "
             f"-setup_margin {setting('SETUP_MARGIN', 0.0, float)} -hold_margin {hold_margin}")
+    # Guarded nets are kept from hold repair for this call only
+    kept = [net for net in guarded if not net.isDoNotTouch()]
+    for net in kept:
+        net.setDoNotTouch(True)
     tcl(f"repair_timing -hold -hold_margin {hold_margin}")
+    for net in kept:
+        net.setDoNotTouch(False)
     if mode == "func":
         # The limits last, with margins for sign-off's extraction. repair_design
         # fails the same way on the routed nets (RSZ-0074), so it works from
@@ -310,8 +336,8 @@ def repair_round(reports, label, mode, limits=None):
     tcl("global_connect")
     with open(f"{reports}/{label}_drc.rpt") as handle:
         markers = handle.read().count("violation type")
-    return {"mended_pins": mended, "changed_cells": len(touched), "rerouted_nets": len(nets), "router_markers": markers,
-            "antenna_nets": antennas}
+    return {"mended_pins": mended, "guarded_nets": len(kept), "changed_cells": len(touched), "rerouted_nets": len(nets),
+            "router_markers": markers, "antenna_nets": antennas}
 
 
 def main():
@@ -334,11 +360,15 @@ def main():
     rounds = setting("ECO_ROUNDS" if mode == "func" else "SHIFT_ROUNDS", 2 if mode == "func" else 1, int)
     round = 0
     result = {}
+    database, spef = f"{out}/{source}.odb", f"{out}/{stage}_0.spef"
     while needs_repair(figures, mode) and round < rounds:
         round += 1
-        result = repair_round(reports, f"round_{round}", mode, f"{reports}/round_{round - 1}/electrical.txt")
+        guarded = guard_nets(database, spef, f"{reports}/round_{round}_guard.txt") if mode == "shift" else ()
+        result = repair_round(reports, f"round_{round}", mode, f"{reports}/round_{round - 1}/electrical.txt",
+                              guarded)
         tcl(f"write_db {out}/{stage}.odb")
-        extract(f"{out}/{stage}.odb", f"{out}/{stage}_{round}.spef", mode)
+        database, spef = f"{out}/{stage}.odb", f"{out}/{stage}_{round}.spef"
+        extract(database, spef, mode)
         figures = worst(reports, f"round_{round}")
         summary[f"round_{round}"] = dict(result, **figures)
         clock.lap(f"round {round}")
