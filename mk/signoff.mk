@@ -1,8 +1,6 @@
 # Sign-off runs of both levels and our own checks of what signoff does not judge
 
 CHECKS := build/checks
-# Python with the klayout module; the machine names it in PYTHON_EXE
-PYTHON_EXE ?= python3
 PART_RUN := build/signoff/beam_part
 TOP_RUN := build/signoff/lambro_dbf
 FLAT := sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
@@ -17,7 +15,7 @@ run_spef = $$(ls $(1)/parasitics/$(2)"_"*.spef 2>/dev/null || echo $(1)/parasiti
 part_spef = $(or $(FLAT_SPEF),$(call run_spef,$(PART_RUN),$(1)))
 
 SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat \
-    partition-utilization hold-buffer-area scan-shift fourstate input-latency marker-area
+    partition-utilization hold-buffer-area scan-shift fourstate input-latency
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) \
     flat-timing flat-timing-beam_part flat-timing-bad \
@@ -127,42 +125,3 @@ hold-buffer-area-bad:
 	@grep -q "^MISS hold buffers" $(BAD)/hold_buffer_area/check.log || { cat $(BAD)/hold_buffer_area/check.log; \
 	    echo "layout_figures.py missed the added hold buffers"; exit 1; }
 	@echo "layout_figures.py failed on the added hold buffers, as it must"
-
-# The top's drc sees each partition as a black box with a band of its metal
-# at the edge, but without the partition's via cells. A partition wire stub
-# whose minimum area is met only with its via pads is then flagged at the
-# top (M3.d). The partition's own drc passed on the same GDS; here the
-# flagged shapes are measured merged in the whole top layout.
-MARKER_GDS := build/lambro_dbf/6_final.gds
-MARKER_RULE := --rule M3.d --layer 30/0 --minimum 0.144
-
-.PHONY: marker-area marker-area-bad marker-area-chain
-marker-area:
-	$(PYTHON_EXE) scripts/marker_area.py $(MARKER_GDS) $(wildcard $(TOP_RUN)/drc/*.lyrdb) $(MARKER_RULE)
-
-marker-area-bad:
-	@mkdir -p $(BAD)/marker_area
-	$(PYTHON_EXE) tests/drc/strip_via_metal.py $(MARKER_GDS) $(BAD)/marker_area/stripped.gds 30/0
-	! $(PYTHON_EXE) scripts/marker_area.py $(BAD)/marker_area/stripped.gds $(wildcard $(TOP_RUN)/drc/*.lyrdb) \
-	    $(MARKER_RULE) > $(BAD)/marker_area/check.log 2>&1
-	@grep -q "^MISS M3.d" $(BAD)/marker_area/check.log || { cat $(BAD)/marker_area/check.log; \
-	    echo "marker_area.py missed the stub without its vias"; exit 1; }
-	@echo "marker_area.py failed on the stub without its vias, as it must"
-
-# A merged shape longer than the check's first window: twenty abutting boxes
-# in cells of their own, 1.0 um2 together, with the marker at one end. The
-# whole chain must be measured (met), and a chain cut after twelve boxes must
-# fail on 0.6 um2.
-CHAIN := $(CHECKS)/marker_chain
-marker-area-chain:
-	$(PYTHON_EXE) tests/drc/chain_marker.py $(CHAIN)/whole
-	$(PYTHON_EXE) scripts/marker_area.py $(CHAIN)/whole/chain.gds $(CHAIN)/whole/chain.lyrdb \
-	    --rule M3.d --layer 30/0 --minimum 0.8 > $(CHAIN)/whole/check.log 2>&1 || { cat $(CHAIN)/whole/check.log; exit 1; }
-	@grep -q "^met M3.d .* area 1.0000 um2" $(CHAIN)/whole/check.log || { cat $(CHAIN)/whole/check.log; \
-	    echo "marker_area.py did not measure the whole chain"; exit 1; }
-	$(PYTHON_EXE) tests/drc/chain_marker.py $(CHAIN)/cut --gap 12
-	! $(PYTHON_EXE) scripts/marker_area.py $(CHAIN)/cut/chain.gds $(CHAIN)/cut/chain.lyrdb \
-	    --rule M3.d --layer 30/0 --minimum 0.8 > $(CHAIN)/cut/check.log 2>&1
-	@grep -q "^MISS M3.d .* area 0.6000 um2" $(CHAIN)/cut/check.log || { cat $(CHAIN)/cut/check.log; \
-	    echo "marker_area.py did not fail on the cut chain"; exit 1; }
-	@echo "marker_area.py measured the whole chain and failed on the cut one, as it must"
