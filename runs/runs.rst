@@ -117,5 +117,25 @@ standard-cell area in um2.
      - 0
      - +0.015 (flow, fast); +0.078 in sign-off, both modes
      - 0
-     - 1 (M3.d, open as a tool limitation); latch-up rules not ended
+     - 1 (M3.d, open as a tool limitation); latch-up rules not ended; run 08 counts none
      - 263,924
+   * - `08 <08-top-recorded-clean-rebuild.rst>`_
+     - ``54cd6e7`` (run 07's top, sign-off only)
+     - ``lambro_dbf``
+     - full sign-off run: SIGNOFF PASS
+     - +0.805 in sign-off
+     - 0
+     - +0.078 in sign-off, both modes
+     - 0
+     - pass (4 h 16 min)
+     - 263,924
+   * - `08 <08-top-recorded-clean-rebuild.rst>`_
+     - ``4a0298e``, shift stage of ``59217e1``
+     - ``beam_part``
+     - clean rebuild at eight threads, full sign-off run: SIGNOFF PASS
+     - +0.102 (clk_half, flow); +0.177 in sign-off
+     - 0
+     - +0.077 (flow, fast); +0.086 in sign-off, both modes
+     - 0
+     - pass
+     - 562,771
