@@ -1,6 +1,10 @@
 08: top signed off, clean rebuild, shift repair guarded
 =======================================================
 
+.. image:: img/lambro_dbf_final.png
+   :width: 500
+
+The picture is the top of record, run 07's build, as signed off here.
 This run lets the top's full ``signoff run`` finish: it ends in SIGNOFF
 PASS. It also rebuilds the partition from a clean clone of main with the
 Makefile's eight threads, which showed that the shift stage could break
