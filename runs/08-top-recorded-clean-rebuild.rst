@@ -34,8 +34,8 @@ Two ``signoff run``\ s were started on it:
 Both runs read the top's build of run 07 and give the same figures. The
 excerpts of worst paths, stage summaries and flat clocks that
 ``scripts/excerpts.sh`` wrote for this run were byte for byte those of
-run 07 (``reports/07/lambro_dbf_*``) and are not repeated; the full run's printed output is in
-``reports/08/lambro_dbf_signoff.txt``.
+run 07 (``reports/07/lambro_dbf_*``) and are not repeated; the full
+run's printed output is in ``reports/08/lambro_dbf_signoff.txt``.
 
 Run 07 had listed ``lambro_dbf:drc`` as pending with a reason starting
 ``tool:``: its stopped drc had left one M3.d marker (a Metal3 stub of
@@ -53,8 +53,9 @@ The latch-up rules on the top
 
 The latch-up rules took 33 minutes on the partition and 4 hours 16
 minutes on the top, whose die is 4.6 times larger but whose check sees
-each partition as a black box. While they ran, the deck that sign-off wrote (``drc/extra4.drc``) was run
-by hand, on one core as sign-off runs it, on strips of sign-off's own copy
+each partition as a black box. While they ran, the deck that sign-off
+wrote (``drc/extra4.drc``) was run by hand, on one core as sign-off runs
+it, on strips of sign-off's own copy
 of the layout (``drc/checked.gds``) cut across the whole height of the die:
 
 ======================  ==================  =========
@@ -70,8 +71,8 @@ Strip (x, um)           Partitions in it    Time
 
 None of the strips that ended had a latch-up marker. The west half ends in
 33 minutes and each quarter of the east half in 22 to 25, but the east
-half together ran more than twice as long as the two quarters and was
-stopped; the cause was not found (the channel between ``u_beam2`` and
+half as one strip had not ended after 70 minutes, longer than its two
+quarters took together (47 minutes), and was stopped; the cause was not found (the channel between ``u_beam2`` and
 ``u_beam3`` holds no more active, contact or well shapes than the channel
 between ``u_beam0`` and ``u_beam1``). The runs were probes and are not
 kept in the repository.
@@ -80,8 +81,9 @@ Shift repair off functional paths
 ---------------------------------
 
 A clean clone of main (``4a0298e``) was built with ``make THREADS=8
-views-beam_part``, as ``make signoff`` would. Synthesis, placement, the
-clock tree and the route came out as run 04's (the same summaries), and
+views-beam_part``, as ``make signoff`` would. Synthesis (the same
+netlist), placement (the same summary), the clock tree and the route (the
+same database, byte for byte) came out as run 04's, and
 the functional repair ended at +0.094 ns (clk_half) after three rounds,
 as in run 07. The shift stage then repaired hold with the shift
 constraints alone and put a ``dlygate4sd3_1`` (0.654 ns) on the output of
@@ -151,10 +153,10 @@ Not run, or open
   run, and ``make signoff`` has not been run whole from a clean checkout
   (the top's drc alone takes over four hours).
 * The guard's threshold (1.0 ns) was set from the slowest delay cell and
-  tried on this one database; that the guard kept hold repair off every
-  guarded net was read from the result (the same 78 cells changed, the
-  ``powers`` net without a delay cell), not from a run that failed without
-  it at the top.
+  tried on this one database. That the guard worked was read from the
+  result (as many cells changed, the ``powers`` net driving its fan-out
+  buffer directly), not checked net by net; at the top it guarded 32 nets
+  and no unguarded run of the top was made to compare.
 * Flat hold at the fast corner has +0.002 ns on ``scan_out[0]`` in
   functional mode (run 07's build, unchanged).
 * The flow's stages still read the kit's Liberty files (0.1.4), sign-off
