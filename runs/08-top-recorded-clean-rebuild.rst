@@ -142,16 +142,40 @@ lvs and ``levels`` against the rebuilt partition's run. ``record`` was
 open only because the clone's ``runs/signoff.csv`` (from ``4a0298e``) had
 no top figures yet, and drc was not run (over four hours). Excerpts:
 ``reports/08/lambro_dbf_rebuild_signoff.txt`` and
-``reports/08/lambro_dbf_rebuild_slack.txt``. The project's own checks
-(flat timing, flat clocks, scan shift) were not run on the rebuilt pair.
+``reports/08/lambro_dbf_rebuild_slack.txt``.
+
+The own checks were run on the rebuilt pair in the clone (``make
+TOP_RUN=build/signoff/lambro_dbf.nodrc`` with each target, reading the
+two sign-off runs' netlists and parasitics), and all pass:
+
+==========================  =======================================  ==========
+Check                       Rebuilt pair                             Limit
+==========================  =======================================  ==========
+Flat timing                 func setup +0.435 ns slow, hold +0.032   met
+                            ns fast (``in_phase``); shift hold
+                            +0.079 ns fast
+Insertion, flat, slow       clk_main 4.933 ns, clk_half 4.664 ns,    5.1 ns
+                            clk_qtr 4.463 ns
+Skew, flat, slow            clk_main 0.590 ns, clk_half 0.687 ns,    0.8 ns
+                            clk_qtr 0.296 ns; crossings at most
+                            0.652 ns
+Partition clock pins        at most 0.149 ns apart                   0.15 ns
+Hold buffers                partition 2.36%, top 3.03%               under 10%
+Utilization, partition      57.3%                                    54 to 58%
+Scan shift                  every chain of both final netlists       passes
+==========================  =======================================  ==========
+
+The partition clock pins of ``u_beam2`` are 0.149 ns apart against 0.15
+(run 07's pair: 0.097 ns).
 
 Not run, or open
 ----------------
 
 * The rebuilt pair is not the pair of record: the rebuilt top's drc and a
-  full run of it, and the own checks on both rebuilt levels, have not been
-  run, and ``make signoff`` has not been run whole from a clean checkout
-  (the top's drc alone takes over four hours).
+  full run of it have not been run, and ``make signoff`` has not been run
+  whole from a clean checkout (the top's drc alone takes over four hours).
+* The rebuilt pair's partition clock pins are 0.149 ns apart against a
+  limit of 0.15 ns.
 * The guard's threshold (1.0 ns) was set from the slowest delay cell and
   tried on this one database. That the guard worked was read from the
   result (as many cells changed, the ``powers`` net driving its fan-out

@@ -32,7 +32,8 @@ shift stage now keeps that repair off nets with under 1.0 ns of functional
 setup slack (`flow/guard.tcl`), and the rebuilt partition passes its full
 `signoff run` (setup +0.177 ns, hold +0.086 ns). A top rebuilt around it
 passes every check of its run but drc, which was not run (setup +1.058 ns,
-hold +0.079 ns); that pair is not yet the pair of record. Every own check passes, flat
+hold +0.079 ns), and every own check passes on the rebuilt pair; that pair
+is not yet the pair of record. Every own check passes, flat
 timing across the hierarchy and the flat insertion delay and skew
 included. The figures below name the run that made them; runs are listed
 in `runs/runs.rst`.
@@ -66,9 +67,10 @@ beams per chip) was chosen as the nearest (run 01).
 Open:
 
 - The signed-off pair is run 07's. The pair that main's flow rebuilds
-  (run 08) has the partition signed off, but the top's drc, a full run of
-  the top and the own checks on both were not run, nor has `make signoff`
-  been run whole from a clean checkout.
+  (run 08) has the partition signed off and passes every own check, but
+  the top's drc and a full run of the top were not run, nor has
+  `make signoff` been run whole from a clean checkout. Its partition clock
+  pins are 0.149 ns apart against 0.15.
 - Flat hold at the fast corner has +0.002 ns on `scan_out[0]` in
   functional mode (a scan output against its 20% budget).
 - The flow's stages read the kit's Liberty files (standard cells 0.1.4),
