@@ -33,9 +33,9 @@ setup slack (`flow/guard.tcl`), and the rebuilt partition passes its full
 `signoff run` (setup +0.177 ns, hold +0.086 ns). A top rebuilt around it
 passes every check of its run but drc, which was not run (setup +1.058 ns,
 hold +0.079 ns), and every own check passes on the rebuilt pair; that pair
-is not yet the pair of record. Every own check passes, flat
-timing across the hierarchy and the flat insertion delay and skew
-included. The figures below name the run that made them; runs are listed
+is not yet the pair of record. Every own check passes on the pair of
+record too, flat timing across the hierarchy and the flat insertion delay
+and skew included (run 07). The figures below name the run that made them; runs are listed
 in `runs/runs.rst`.
 
 ## Targets and results
@@ -72,7 +72,8 @@ Open:
   `make signoff` been run whole from a clean checkout. Its partition clock
   pins are 0.149 ns apart against 0.15.
 - Flat hold at the fast corner has +0.002 ns on `scan_out[0]` in
-  functional mode (a scan output against its 20% budget).
+  functional mode on the pair of record (a scan output against its 20%
+  budget); +0.032 ns on the rebuilt pair.
 - The flow's stages read the kit's Liberty files (standard cells 0.1.4),
   while sign-off reads the platform's copies (0.1.3); the flow's slack
   figures are a little pessimistic against sign-off's.
