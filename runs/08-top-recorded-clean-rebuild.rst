@@ -144,6 +144,16 @@ no top figures yet, and drc was not run (over four hours). Excerpts:
 ``reports/08/lambro_dbf_rebuild_signoff.txt`` and
 ``reports/08/lambro_dbf_rebuild_slack.txt``.
 
+.. image:: img/beam_part_rebuild_final.png
+   :width: 300
+
+.. image:: img/lambro_dbf_rebuild_final.png
+   :width: 500
+
+The rebuilt partition and the top rebuilt around it (pictures written by
+the final stage, ``flow/image.py``, in the clone's build; the partitions
+are abstracts in the top's picture).
+
 The own checks were run on the rebuilt pair in the clone (``make
 TOP_RUN=build/signoff/lambro_dbf.nodrc`` with each target, reading the
 two sign-off runs' netlists and parasitics), and all pass:
