@@ -33,6 +33,9 @@ STAGES = {"func": ("5_2_route", "5_3_eco"), "shift": ("5_3_eco", "5_3_shift")}
 def read_mode_constraints(mode):
     if mode == "func":
         tcl("read_flow_constraints")
+        if setting("PARTITION_LATENCY", ""):
+            # The top's outputs against the whole block's clock arrival
+            tcl(f"flat_reference_outputs {setting('PARTITION')} {{{setting('PARTITION_LATENCY')}}}")
     else:
         tcl(f"set ::clock_tree_built 1; read_constraints {setting('SDC_SHIFT')}")
 
@@ -393,6 +396,7 @@ def main():
         handle.write(f"# Cells added by hold repair in stage {stage}, written by flow/eco.py\n")
     tcl("source flow/corners.tcl")
     tcl("source flow/report.tcl")
+    tcl("source flow/flat_reference.tcl")
     tcl(f"load_corners {out}/{source}.odb")
     read_mode_constraints(mode)
     tcl("apply_settings")

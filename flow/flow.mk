@@ -32,12 +32,23 @@ export STD_LIB_FAST := $(STD_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib
 LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 ifeq ($(PARTITION),)
 export MACRO_LEFS := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-export MACRO_LIBS_SLOW := $(SYNTH_LIBS_SLOW)
-export MACRO_LIBS_FAST := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+# Placement and repair read copies of the SRAM views whose output limit
+# keeps MACRO_CAP_MARGIN percent below the kit's 64 fF: sign-off's extraction
+# read an SRAM output 1.2% over the figure of the flow's (run 09), so a net
+# that the flow found just under the limit failed there. Synthesis and the
+# partition's views read the kit's own.
+MACRO_CAP_MARGIN ?= 5
+SRAM_VIEWS := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export MACRO_LIBS_SLOW := $(foreach macro,$(SRAMS),$(OUT)/lib/$(macro)_slow_1p08V_125C.lib)
+export MACRO_LIBS_FAST := $(foreach macro,$(SRAMS),$(OUT)/lib/$(macro)_fast_1p32V_m55C.lib)
 else
 export MACRO_LEFS := $(BUILD)/$(PARTITION)/$(PARTITION).lef
 export MACRO_LIBS_SLOW := $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
 export MACRO_LIBS_FAST := $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
+# The partition's register count and mean latency at each corner, for the
+# top's repair against the whole block's clock arrival (flow/flat_reference.tcl)
+export PARTITION_LATENCY := $(BUILD)/$(PARTITION)/$(PARTITION)_slow.latency $(BUILD)/$(PARTITION)/$(PARTITION)_fast.latency
 LAYOUTS += $(BUILD)/$(PARTITION)/6_final.gds
 endif
 TIMING_VIEWS := $(STD_LIB_SLOW) $(STD_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
@@ -84,6 +95,17 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(OUT)/logs/runtime.txt
 endef
 
+ifeq ($(PARTITION),)
+MACRO_VIEW_INPUTS := flow/cap_margin.py $(SRAM_VIEWS)
+
+$(OUT)/lib/views.sha: $(MACRO_VIEW_INPUTS) FORCE
+	@mkdir -p $(OUT)/lib
+	@$(STAMP) $@ $(MACRO_VIEW_INPUTS) -- MACRO_CAP_MARGIN=$(MACRO_CAP_MARGIN)
+
+$(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) &: $(OUT)/lib/views.sha
+	$(PYTHON) flow/cap_margin.py $(MACRO_CAP_MARGIN) $(OUT)/lib $(SRAM_VIEWS)
+endif
+
 .PHONY: synth floorplan pdn place cts route eco final views FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -93,7 +115,8 @@ cts: $(OUT)/5_1_cts.odb
 route: $(OUT)/5_2_route.odb
 eco: $(OUT)/5_3_shift.odb
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
-views: $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_typ.lib $(OUT)/$(DESIGN)_fast.lib
+VIEWS := $(OUT)/$(DESIGN).lef $(foreach corner,slow typ fast,$(OUT)/$(DESIGN)_$(corner).lib $(OUT)/$(DESIGN)_$(corner).latency)
+views: $(VIEWS)
 
 $(OUT):
 	@mkdir -p $@
@@ -159,7 +182,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.sha
 
 # 7. Timing repair with extracted parasitics, and the ECO route it needs
 ECO_INPUTS := $(OUT)/5_2_route.odb flow/eco.py flow/parasitics.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
-    flow/report.tcl $(SDC_FUNC) $(TIMING_VIEWS)
+    flow/report.tcl flow/flat_reference.tcl $(SDC_FUNC) $(TIMING_VIEWS) $(PARTITION_LATENCY)
 
 $(OUT)/5_3_eco.sha: $(ECO_INPUTS) FORCE
 	@$(STAMP) $@ $(ECO_INPUTS) -- $(call values,$(ECO_SETTINGS))
@@ -169,7 +192,7 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sha
 
 # 7b. Hold repair in scan shift, with sign-off's shift constraints
 SHIFT_INPUTS := $(OUT)/5_3_eco.odb flow/eco.py flow/parasitics.py flow/extract.tcl flow/corners.tcl flow/session.py flow/load.tcl \
-    flow/report.tcl flow/guard.tcl $(SDC_SHIFT) $(SDC_FUNC) $(TIMING_VIEWS)
+    flow/report.tcl flow/flat_reference.tcl flow/guard.tcl $(SDC_SHIFT) $(SDC_FUNC) $(TIMING_VIEWS)
 
 $(OUT)/5_3_shift.sha: $(SHIFT_INPUTS) FORCE
 	@$(STAMP) $@ $(SHIFT_INPUTS) -- $(call values,$(SHIFT_SETTINGS))
@@ -209,7 +232,7 @@ VIEWS_INPUTS := $(OUT)/$(VIEWS_SOURCE).odb flow/views.tcl flow/load.tcl $(SDC_FU
 $(OUT)/views.sha: $(VIEWS_INPUTS) FORCE
 	@$(STAMP) $@ $(VIEWS_INPUTS) -- VIEWS_SOURCE=$(VIEWS_SOURCE)
 
-$(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_typ.lib $(OUT)/$(DESIGN)_fast.lib &: $(OUT)/views.sha
+$(VIEWS) &: $(OUT)/views.sha
 	$(call run,views_slow,$(call corner_views,slow) $(OPENROAD) flow/views.tcl)
 	$(call run,views_typ,$(call corner_views,typ) $(OPENROAD) flow/views.tcl)
 	$(call run,views_fast,$(call corner_views,fast) $(OPENROAD) flow/views.tcl)

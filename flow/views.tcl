@@ -38,6 +38,19 @@ if {$source eq "6_final"} {
     estimate_parasitics -placement
 }
 read_constraints $sdc
+
+# The count of the partition's registers on each clock and their mean
+# latency from its clock pin at this corner, in ns, one line "clock count
+# mean" each: the top's repair places the whole block's mean clock arrival,
+# which flat timing counts port budgets from, with it (flow/flat_reference.tcl)
+set stream [open $::env(OUT)/$::env(DESIGN)_$::env(CORNER).latency w]
+puts $stream "# Written by flow/views.tcl: clock, registers, mean latency from the clock pin in ns ($::env(CORNER))"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] != 1} { error "no single mean arrival of $clock at $::env(CORNER)" }
+    puts $stream [format "%s %d %.6f" $name [dict size $pins] [expr {[lindex [dict values $means] 0] * 1e9}]]
+}
+close $stream
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) \
     $::env(OUT)/$::env(DESIGN)_$::env(CORNER).lib
 
