@@ -29,6 +29,11 @@ export MAX_LAYER = Metal5
 # Power grid
 export GRID = partition
 
+# Filler widest first, as at the top (flow/lambro_dbf.mk): fewer sg13g2_fill_2
+# pieces on the substrate ties for the latch-up rules to pay for (run 09's
+# partition, narrowest first: 20 min of its 42 min DRC run)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # Placement
 export PLACE_DENSITY = 0.62
 export FREED_PINS = scan_en test_mode
