@@ -229,6 +229,16 @@ while their domain is in reset. The kit has no 512x48 macro, so the weight
 store masks off the top 16 bits of a 512x64. Every wrapper ties the BIST pins
 and sets ``A_DLY`` high.
 
+An SRAM output may load its net with 64 fF (the kit's Liberty views).
+Sign-off's extraction read one of them 1.2% above the flow's own (run 09:
+``A_DOUT[34]`` of the correction macro, 64.79 fF at the slow corner, which
+the flow read under the limit), so placement and repair read run-time
+copies of the SRAM views whose limit is 5% lower (``MACRO_CAP_MARGIN``,
+``flow/cap_margin.py``). On run 09's routed partition that lower limit
+flags six outputs of the correction macro, that one among them, for the
+ECO's repair. Synthesis, the partition's views and sign-off read the kit's
+views.
+
 On the last pulse of a dwell the final sums of a gate also go into a one-gate
 record buffer (six words). The merge reads the four partitions' buffers in
 turn, 24 words in 24 of the gate's 64 clk_qtr cycles, so a buffer is always
@@ -296,6 +306,27 @@ arrival: ``sg13g2_dlygate4sd3_1`` close the gap to less than one of theirs
 partitions' inside latency, about 2.5 ns, which a buffer chain would take
 some 30 cells to span in each group. The trunks to the partitions' two clock
 pins get the same number of buffers, so that their extracted delays track.
+
+The top's port budgets count from the register nearest the mean clock
+arrival, which the sign-off command's ``sdc.tcl`` picks. Sign-off of the top
+reads the partitions as views and takes the mean over the top's own
+registers; flat timing across the levels takes it over every register of
+the block, and the partitions' registers sit later on the tree. In run 09
+the whole block's clk_main mean lay 0.23 ns (fast) and 0.43 ns (slow)
+after the top's reference register, and the top's flat functional hold
+missed by 0.010 ns at ``scan_out[0]``, which the top's repair had seen at
++0.126 ns. The partition's views stage therefore writes its registers'
+count and mean latency from each clock pin at each corner, and the top's
+functional ECO lowers each referenced minimum output delay by how far the
+whole block's mean lies after its reference register, in the repair
+session only (``flow/flat_reference.tcl``); sign-off's constraints are
+unchanged. One minimum output delay serves both corners, so the larger
+shift is taken: on run 09's top that is 0.425 ns on the seven clk_main
+outputs (``scan_out`` 0, 3, 5, 7 and 9, ``in_phase``, ``out_phase``),
+0.004 ns on the clk_qtr ones and none on clk_half's, and the fast corner
+then gets up to 0.2 ns more hold than flat timing asks at those seven
+ports. Only outputs move: a later reference gives an input more hold and
+flat setup passed (+0.271 ns in run 09).
 
 Partition port budgets
 ----------------------
