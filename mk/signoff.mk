@@ -49,6 +49,21 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.printed.log
 	@tail -n 1 build/signoff/$*.printed.log | grep -q "^SIGNOFF PASS" || { echo "$@: no SIGNOFF PASS"; exit 1; }
 
+# Release runs: each level again with the release bars (nothing open, the
+# figures within 2% of runs/signoff.csv, which the record runs of make
+# signoff wrote and which is committed first), side by side, each in a
+# folder of its own. The top's check 'levels' reads the partition's record
+# run under build/signoff, which must have passed.
+RELEASE_RUN := build/signoff-release
+.PHONY: release $(addprefix release-,$(LEVELS))
+release:
+	+@$(MAKE) --no-print-directory -k -j 2 $(addprefix release-,$(LEVELS))
+
+$(addprefix release-,$(LEVELS)): release-%:
+	@mkdir -p $(RELEASE_RUN)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --release --out $(RELEASE_RUN)/$* | tee $(RELEASE_RUN)/$*.printed.log
+	@tail -n 1 $(RELEASE_RUN)/$*.printed.log | grep -q "^SIGNOFF PASS" || { echo "$@: no SIGNOFF PASS"; exit 1; }
+
 # What a step reads: the sign-off configuration and what it names, the
 # stamps of the build stages, and the steps before it
 JUDGED := $(wildcard rtl/* tb/* tests/cases/*.hex designs/* constraints/* signoff/*)

@@ -115,6 +115,7 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make views-beam_part` | the partition's LEF and Liberty views, one corner a session |
 | `make final-lambro_dbf` | top level to GDS around the partition's views |
 | `make signoff` | both levels to GDS, both `signoff run`s (with `--record`) and every own check, two steps at a time; each step passes once for the content of its inputs, so a second call on the same build folder resumes; logs and `timeline.txt` in `build/checks/` |
+| `make release` | both levels' `signoff run --release` side by side (`build/signoff-release/`), after the figures of `make signoff` are committed in `runs/signoff.csv` |
 | `make handoff` | views for chip integration from the signed-off pair into `build/handoff/`, read back and checked (`doc/integration.rst`) |
 | `make crossing-skew`, `make hold-buffer-report` | the two hand-off reports, written to `runs/reports/RUN/` |
 | `make reset-alone` | each partition reset alone in mid-traffic, at the partition's pins |
