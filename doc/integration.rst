@@ -125,6 +125,11 @@ are in ``reports/crossing_skew.txt``.
 A chip register that talks to the block sees the block's registers late
 by their insertion delay. The port budgets count from the mean arrival at
 the block's own registers, in ns after the edge at the ``clk_main`` pin.
+The table gives that mean over every register of both levels, from flat
+timing. Sign-off of the top alone reads the partitions as views and takes
+the mean over the top's own registers, which is earlier, and the top's
+repair allows for the difference (*Lambro-DBF plan*, section Clock
+budgets).
 
 ============  ====================================  ====================================
 Clock         Mean arrival, slow (ns)               Mean arrival, fast (ns)
@@ -354,17 +359,17 @@ Tools and kit
 The pair was built with the installed OpenROAD 26Q2, Yosys 0.69+post and
 KLayout 0.30.8, and signed off with signoff 1.6d. The IHP SG13G2 PDK under
 ``$PDK_ROOT/ihp-sg13g2`` carries no release number, and the latest
-heading of its changelog is "[Unreleased] - 2024-10-14". The flow's stages
-read the kit's standard-cell Liberty files (revision 0.1.4), and
-sign-off's timing and the hand-off checks read the flow platform's copies
-(revision 0.1.3).
+heading of its changelog is "[Unreleased] - 2024-10-14". The flow's stages,
+sign-off's timing and the hand-off checks read the flow platform's
+standard-cell Liberty files (revision 0.1.3), and the SRAMs' Liberty
+files from the kit.
 ``MANIFEST.txt`` records the versions each hand-off was made with.
 
 Open
 ----
 
 - The two reports come from the release run. ``make handoff`` fails while
-  either is missing from ``runs/reports/release/``.
+  either is missing from ``runs/reports/RUN/`` (``REPORT_RUN``).
 - No timing model of ``lambro_dbf`` is delivered. The chip times the block
   from its netlist, SPEF and constraints, and the top's slack with the
   partition models is an estimate until it is timed flat.
@@ -377,5 +382,6 @@ Open
   against 200 (220 allowed). It is not a make target.
 - The static IR figures leave out the chip's grid, and no chip-level run
   has yet placed the abstract or routed to its pins.
-- Sign-off's timing reads Liberty revision 0.1.3 while the flow's stages
-  read 0.1.4, so the flow's own slack figures differ a little from these.
+- The flow's stages and sign-off read the same standard-cell Liberty
+  (revision 0.1.3), but the flow's own extraction differs from sign-off's,
+  so the flow's slack figures differ a little from these.
