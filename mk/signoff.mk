@@ -17,7 +17,7 @@ part_spef = $(or $(FLAT_SPEF),$(call run_spef,$(PART_RUN),$(1)))
 
 SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat \
     partition-utilization hold-buffer-area scan-shift fourstate input-latency reset-alone \
-    crossing-skew hold-buffer-report
+    crossing-skew hold-buffer-report antenna-strict
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(LEVELS)) \
     flat-timing flat-timing-beam_part flat-timing-bad \
@@ -80,6 +80,7 @@ STEP_INPUTS_fourstate := $(wildcard rtl/*) scripts/fourstate.py scripts/kit_mode
 STEP_INPUTS_input-latency := $(wildcard rtl/*) scripts/input_latency.py scripts/kit_models.py $(wildcard tests/latency/*)
 STEP_INPUTS_crossing-skew := $(TOP_CHECK_INPUTS) scripts/crossing_skew.tcl scripts/flat_link.tcl
 STEP_INPUTS_hold-buffer-report := $(STEP_INPUTS_hold-buffer-area) scripts/hold_buffer_report.py
+STEP_INPUTS_antenna-strict := build/lambro_dbf/6_final.sha scripts/antenna_strict.py
 STEP_INPUTS_reset-alone := $(wildcard rtl/*) scripts/reset_alone.py $(wildcard tests/reset/*) model/lambro_model.py
 
 # Order among the steps; the flow's own targets check their stamps first
@@ -87,7 +88,7 @@ $(CHECKS)/signoff-beam_part.sha: views-beam_part
 $(CHECKS)/signoff-lambro_dbf.sha: final-lambro_dbf
 $(CHECKS)/partition-utilization.sha $(CHECKS)/scan-shift.sha: final-beam_part
 $(CHECKS)/hold-buffer-area.sha $(CHECKS)/scan-shift.sha: final-lambro_dbf
-$(CHECKS)/hold-buffer-report.sha: final-lambro_dbf
+$(CHECKS)/hold-buffer-report.sha $(CHECKS)/antenna-strict.sha: final-lambro_dbf
 $(CHECKS)/flat-timing.sha $(CHECKS)/clock-skew-flat.sha $(CHECKS)/crossing-skew.sha: $(CHECKS)/signoff-beam_part.ok \
     $(CHECKS)/signoff-lambro_dbf.ok
 

@@ -110,7 +110,7 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, bench, coverage and mutants at both levels, equivalence proofs of the surviving mutants, four-state run, input latency, each partition reset alone, partition flow through placement, early constraint checks, floorplan check |
+| `make ci` | the test command: model checks, bench, coverage and mutants at both levels, equivalence proofs of the surviving mutants, four-state run, input latency, each partition reset alone, the strict antenna check's bad case, partition flow through placement, early constraint checks, floorplan check |
 | `make final-beam_part` | partition from RTL to GDS (`build/beam_part/`); stages are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (repair in functional mode, then hold in scan shift), `final` |
 | `make views-beam_part` | the partition's LEF and Liberty views, one corner a session |
 | `make final-lambro_dbf` | top level to GDS around the partition's views |
@@ -118,6 +118,7 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make release` | both levels' `signoff run --release` side by side (`build/signoff-release/`), after the figures of `make signoff` are committed in `runs/signoff.csv` |
 | `make handoff` | views for chip integration from the signed-off pair into `build/handoff/`, read back and checked (`doc/integration.rst`) |
 | `make crossing-skew`, `make hold-buffer-report` | the two hand-off reports, written to `runs/reports/RUN/` |
+| `make antenna-strict` | the stricter copy of the kit's antenna deck (sign-off's closing notes) on the top's GDS, partitions merged; report in `runs/reports/RUN/` |
 | `make reset-alone` | each partition reset alone in mid-traffic, at the partition's pins |
 | `make mutants-prove` | equivalence proofs of the mutants that sign-off leaves alive |
 | `make fourstate` | four-state Icarus start-up run of the RTL |
