@@ -237,7 +237,8 @@ copies of the SRAM views whose limit is 5% lower (``MACRO_CAP_MARGIN``,
 ``flow/cap_margin.py``). On run 09's routed partition that lower limit
 flags six outputs of the correction macro, that one among them, for the
 ECO's repair. Synthesis, the partition's views and sign-off read the kit's
-views.
+views. In run 10 the flow flagged 18 of them, and sign-off's worst was
+61.46 fF.
 
 On the last pulse of a dwell the final sums of a gate also go into a one-gate
 record buffer (six words). The merge reads the four partitions' buffers in
@@ -326,7 +327,9 @@ outputs (``scan_out`` 0, 3, 5, 7 and 9, ``in_phase``, ``out_phase``),
 0.004 ns on the clk_qtr ones and none on clk_half's, and the fast corner
 then gets up to 0.2 ns more hold than flat timing asks at those seven
 ports. Only outputs move: a later reference gives an input more hold and
-flat setup passed (+0.271 ns in run 09).
+flat setup passed (+0.271 ns in run 09). In run 10 the shift was 0.360 ns,
+and the worst flat functional hold became +0.079 ns, on a register of the
+top's deframer (``u_deframer/packet_addr[6]``).
 
 Partition port budgets
 ----------------------
