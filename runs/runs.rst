@@ -159,3 +159,23 @@ standard-cell area in um2.
      - 0
      - pass (36 min, latch-up part 23 min)
      - 263,516
+   * - `10 <10-release-pair.rst>`_
+     - ``4663e18`` to ``6e1a661`` (flow of ``4663e18``), one ``make signoff``
+     - ``beam_part``
+     - clean clone at eight threads, GDS, full sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
+     - +0.240 (clk_main, flow); +0.241 in sign-off
+     - 0
+     - +0.080 (flow, fast); +0.070 in sign-off (shift)
+     - 0
+     - pass (2,188 s)
+     - 563,409
+   * - `10 <10-release-pair.rst>`_
+     - as above
+     - ``lambro_dbf``
+     - GDS around run 10's partition, full sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
+     - +0.276 (clk_half, flow); +0.753 in sign-off; +0.258 flat
+     - 0
+     - +0.079 (flow, fast); +0.079 in sign-off; +0.079 flat
+     - 0
+     - pass (2,253 s)
+     - 264,175

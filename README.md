@@ -11,21 +11,22 @@ lag-1 product of H) over a dwell to the moment processor. The top level
 generation, and four copies of one hardened partition `beam_part`, each with
 four SRAM macros.
 
-![Run 09 top with its four partitions, from the merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_09.png)
+![Run 10 top with its four partitions, from the merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_10.png)
 
-**Status.** The pair of record is still run 07's, on which both levels
-printed SIGNOFF PASS (partition in run 07, top in run 08). Run 09 is the
-release build: one `make signoff` from a clean clone of main, at the
-Makefile's eight threads, which builds both levels, runs both `signoff
-run`s and every own check. It built the partition, ran the
-partition's sign-off run, built the top and ran the top's sign-off run
-(13:49 to 18:45, with one stop to mend the ECO stage). The partition's run
-failed on one capacitance pin (pending below), and the top's run passed
-every check of its own, drc included (36 minutes), and failed only
-`levels`, which needs the partition's run to pass; run 09 is therefore not
-signed off. Its timeline and
-figures are in `runs/09-release-make-signoff.rst`, and a second call of
-`make signoff` on the same build folder resumes where it stopped.
+**Status.** Run 10 is the release pair: one `make signoff` from a clean
+clone of main (commit `4663e18`, 19:14 to 23:12 UTC, 3 h 58 min at the
+Makefile's eight threads) built both levels from an empty build folder, and
+`signoff run` printed SIGNOFF PASS for the partition `beam_part` and for
+the top `lambro_dbf`, with every own check inside `make signoff` passing
+(flat timing, flat clocks, crossing skew, hold buffers, scan shift,
+four-state, input latency, each reset alone, partition utilization).
+Both levels were then run again with the release bars (`make
+release`, `signoff run --release`) and printed SIGNOFF PASS, and `make
+handoff` built and read back every view from the pair: this is release
+1.0 (below). One own check added during the run is missed and stands
+in `signoff/pending`: the strict antenna deck finds one net of the top's
+GDS at a ratio of 221.5, over the 220 that may stand (below). Run 10's
+timeline and figures are in `runs/10-release-pair.rst`.
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
@@ -33,75 +34,79 @@ PASS counts as signed off. The RTL is frozen with the outline in
 (8,418,867 um2, 1.85:1), four partitions of 963.36 x 1,893.78 um in a row
 on the north edge, 25 um apart. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test; the one change
-since (each reset alone at the partition's pins) is listed there. The
-figures below name the run that made them; runs are listed in
-`runs/runs.rst`.
+since (each reset alone at the partition's pins) is listed there. Runs are
+listed in `runs/runs.rst`.
 
 ## Targets and results
 
-The pair of record is run 07's partition and top (runs 07 and 08); run 09
-is the release build from one `make signoff` of a clean clone at commit
-`f2d2cc2` (flow as of `9f729b1`), not signed off (below).
+Every figure is from run 10, the release pair, built at commit `4663e18`
+(flow) from one `make signoff`; sign-off figures are those of its record
+runs (`runs/signoff.csv`), flat figures those of its own checks.
 
-| Target | Limit | Pair of record (runs 07, 08) | Run 09 |
-|---|---|---|---|
-| Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, commit `bd674b2`) | 64 (partition sign-off) |
-| Input beat to beam accumulator | at most 10 half cycles | 7.5 (commit `d32a775`) | 7.5 (`make input-latency`, Icarus and yosys forms) |
-| Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1), partitions 25 um apart | same (goal `die_area_um2` at both levels) |
-| Partition utilization | 54 to 58% final | 57.3% | 57.35% |
-| Setup and hold, partition | met at every corner, both modes | sign-off: setup +0.176 ns, hold +0.091 ns | sign-off: setup +0.239 ns, hold +0.072 ns (func and shift); drc, lvs and IR pass |
-| Partition electrical limits | none over | none over (19 of 19) | one pin over: `A_DOUT[34]` of the correction SRAM, 64.79 fF against 64 (pending) |
-| Setup and hold, top, views | met at every corner | sign-off: setup +0.805 ns, hold +0.078 ns | sign-off: setup +1.028 ns, hold +0.081 ns (func and shift) |
-| Top electrical limits | none over | none over | none over (19 of 19) |
-| Sign-off verdict | SIGNOFF PASS at each level | partition PASS (run 07), top PASS (run 08) | partition FAIL (electrical, pending row); top FAIL on `levels` only (the partition's run) |
-| Flat timing across levels | met at every corner | func setup +0.428 ns slow, hold +0.002 ns fast; shift hold +0.078 ns fast | func setup +0.271 ns slow; **func hold -0.010 ns fast at `scan_out[0]`** (miss); shift hold +0.080 ns fast (checks run by hand on run 09's pair) |
-| Insertion delay | at most 5.1 ns per functional clock | flat 4.920, 4.746, 4.669 ns (clk_main, clk_half, clk_qtr), slow | flat 4.732, 4.474, 4.388 ns, slow |
-| Skew | at most 0.8 ns, crossings included | flat 0.574, 0.713, 0.501 ns; crossings at most 0.537 ns | flat 0.509, 0.523, 0.399 ns; crossings at most 0.571 ns (slow) and 0.291 ns (fast) |
-| Partition clock pins | at most 0.15 ns apart | 0.097 ns | 0.071 ns (flat, slow) |
-| Hold buffers | under 10% of cell area | partition 2.36%, top 3.29% | partition 2.33%, top 3.16% |
-| Static IR drop | 1.5% per level | passes at both levels | partition passes |
-| Coverage | 90% of lines and branches | 100%, 100% at both levels (commit `bd674b2`) | 100%, 100% at both levels (commit `7cc7810`) |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 28/30 and 20/20, partition 26/30 and 18/20 | same, and all eight survivors proved equivalent (`make mutants-prove`) |
-| Partition cells | planned 18,000 | 40,335 routed, LANES = 1 | 40,371 routed |
+| Target | Limit | Run 10 |
+|---|---|---|
+| Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, sign-off at both levels) |
+| Input beat to beam accumulator | at most 10 half cycles | 7.5 (`make input-latency`, Icarus and yosys forms) |
+| Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1); goal `die_area_um2` met at both levels |
+| Partition utilization | 54 to 58% final | 57.36% |
+| Setup and hold, partition | met at every corner, both modes | setup +0.241 ns (func, slow), hold +0.070 ns (shift, fast) and +0.080 ns (func, fast) |
+| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.753 ns (func, slow), hold +0.079 ns (fast) |
+| Electrical limits | none over | none over at either level (19 of 19 items each); worst SRAM output 61.46 fF against 64 |
+| Flat timing across levels | met at every corner, both modes | func setup +0.258 ns (slow), func hold +0.079 ns (fast), shift hold +0.079 ns (fast) |
+| Insertion delay | at most 5.1 ns per functional clock | flat 4.737, 4.430, 4.395 ns (clk_main, clk_half, clk_qtr), slow |
+| Skew | at most 0.8 ns, crossings included | flat 0.456, 0.524, 0.378 ns; crossing registers at most 0.542 ns (slow) and 0.306 ns (fast) |
+| Partition clock pins | at most 0.15 ns apart | 0.116 ns (flat, slow) |
+| Hold buffers | under 10% of cell area | partition 2.33%, top 3.26%, block 2.43% |
+| Static IR drop | 1.5% per level | partition 0.074%, top 0.104% |
+| DRC, LVS | clean | clean at both levels (sign-off) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 26/30 and 18/20, top 28/30 and 20/20; survivors of earlier draws proved equivalent (`make mutants-prove`) |
+| Partition cells | planned 18,000 | 40,379 placed (macros and filler aside), LANES = 1 |
+| Strict antenna deck (own check) | ratio at most 200, 220 may stand | **one net at 221.5** (miss, `signoff/pending`) |
 
 The partition is larger than planned at any lane count, and one lane (eight
 beams per chip) was chosen as the nearest (run 01).
 
-Closed since run 08:
+Closed in run 10:
 
-- Each partition reset alone is tested at the partition's pins (`make
-  reset-alone`); four of ten runs failed, and the RTL change that mends
-  them is recorded under the freeze (design review S5).
-- The flow reads the same standard-cell views as sign-off.
-- Clock delay in the partition is made of buffers; the top's trunks have
-  equal stages, and the partitions' clock pins are 0.071 ns apart flat
-  (0.149 ns in run 08's rebuilt pair).
-- The latch-up rules' time on the top: cause found in our filler, and the
-  top now fills widest first (run 09 record).
-- Every mutant survivor is proved equivalent; the input-latency forms are
-  seen to fail on disagreement.
-- `make signoff` runs steps side by side and resumes on the same build
-  folder; `make handoff` and the two hand-off reports exist.
+- The partition's SRAM outputs are repaired to 5% under their capacitance
+  limit, so sign-off's extraction no longer finds one over it (run 09:
+  64.79 fF).
+- The top's output hold is repaired against the whole block's mean clock
+  arrival, which flat timing uses (run 09: -0.010 ns at `scan_out[0]`,
+  now +0.079 ns worst flat hold).
+- The strict antenna deck of sign-off's closing notes is an own check
+  (`make antenna-strict`, a step of `make signoff` from commit `6c8f92b`).
 
 Open:
 
-- The partition of run 09 misses one capacitance limit at sign-off
-  (`signoff/pending`), which the flow's ECO does not see. Mending it means
-  a new partition build, then the top, then both sign-off runs and the own
-  checks: a new `make signoff` from a clean clone.
-- The top of run 09 passes every check of its own sign-off run but
-  `levels`, which follows the partition. Its flat functional hold at the
-  fast corner is -0.010 ns at `scan_out[0]` (own check `flat-timing`, run
-  by hand), although the top's ECO kept a 0.08 ns hold margin: through
-  the partition's views the flow saw +0.126 ns of clk_main hold there, so
-  views and flat timing differ by up to 0.14 ns at that port.
-- Release 1.0 (`signoff run --release` at both levels, `make handoff` from
-  the release pair, figures in `doc/integration.rst`) waits for that run.
+- Strict antenna deck on run 10's top: one net, `u_beam1`'s `scan_in[1]`,
+  at Ant.b_Metal4 221.5 against 200 (220 may stand). Shift hold repair
+  tied the partition's pin straight to a delay cell, and no diode inside
+  the partition joins that net below Metal4. Mending it needs a partition
+  rebuild (a diode at each partition input inside the partition), and so a
+  new pair. Run 10's `make signoff` did not run this step, which was added
+  while it ran; `make signoff` on main now fails on it.
+- The ECO's closing `repair_design` works from the placement estimate and
+  is judged only by the next round's extraction; in run 10 it left the
+  partition's second round at -0.631 ns, which the third round sized back.
 - The detour buffers still leave 45 of the partition's port nets to the
   final stage to rename.
-- The stricter antenna deck of sign-off's closing notes was run once by
-  hand on the top GDS (run 07); not a make target.
 
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version | 1.0 |
+| Pair | run 10, built by one `make signoff` of a clean clone at commit `4663e18`; record `runs/10-release-pair.rst` |
+| Sign-off | record runs SIGNOFF PASS at both levels (figures in `runs/signoff.csv`, commits `6e1a661` and `a465941`); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/10/*_release.txt` |
+| Hand-off | `make handoff` (views made at `a465941`): merged top GDS and partition GDS, partition LEF and Liberty at slow, typical and fast, top LEF, logic and power netlists and SPEF of both levels at each corner, resolved SDC for `func` and `shift` per level and corner, the crossing-skew and hold-buffer reports (`runs/reports/10/`), `MANIFEST.txt`; read back in OpenROAD and KLayout, and the written SDC time the final netlists as the source constraints do |
+| Integration notes | `doc/integration.rst`, with run 10's figures |
+| Open | strict antenna deck: one net at 221.5 against 200, 220 allowed (`signoff/pending`); the others listed above |
+
+The hand-off views are built, not committed: `make handoff` on a build
+folder of run 10's pair rebuilds them, and `make signoff` from a clean
+clone of the pair's commit rebuilds the pair.
 ## Using it
 
 The project needs the machine's installed tools: `signoff` (the sign-off
