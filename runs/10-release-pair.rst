@@ -31,8 +31,8 @@ repair saw +0.126 ns through the views     functional ECO lowers each referenced
                                            only
 Partition latch-up rules took 20 minutes   The partition's filler is placed widest first, as the
 of its drc                                 top's is
-Strict antenna deck run only by hand       ``make antenna-strict`` (a make signoff step from now
-                                           on; run by hand in this run, below)
+Strict antenna deck not a make target      ``make antenna-strict`` (a make signoff step from now
+                                           on; run on its own in this run, below)
 =========================================  =====================================================
 
 Both mends are derived in *Lambro-DBF plan*, sections Memories and Clock
@@ -43,10 +43,12 @@ Timeline
 
 ``make signoff`` was started at 19:14 UTC on commit ``4663e18`` in a fresh
 clone with ``build/`` linked to an empty folder, and called once. The clone
-was moved on during the run (to ``6e1a661`` by 22:10), each time with no
-change to a file that a build stage or a sign-off run reads: the run
-records, the make files of the reports and release steps, the new
-antenna check and the partition's recorded figures.
+was moved on during the run (to ``6e1a661`` at 22:10, and to ``a465941`` at
+23:09 while the flat checks ran), each time with no change to a file that
+a build stage or a sign-off run reads: the run records, the make files of
+the reports and release steps, the new antenna check, the figures that the
+record runs write, and at the last move the pending list, which no step of
+the run reads after the sign-off runs.
 
 ========================  ==========  =========================================================
 Step                      Start       Minutes
@@ -161,7 +163,8 @@ partition, 522 in the top, 2.43% of the block).
 
 The strict antenna check (``make antenna-strict``) was added to ``make
 signoff`` while the run went on, so this run's call did not include it;
-it was run by hand in the clone on the top's GDS (1,421 s) and failed:
+it was run on its own in the clone, as ``make antenna-strict`` on the
+top's GDS (1,421 s), and failed:
 
 ====================  =========  =========  =======  =======
 Rule                  x (um)     y (um)     Ratio    Result
@@ -171,8 +174,9 @@ Ant.b, Metal4 and up  2,273.17   175.84     201.0    allowed
 ====================  =========  =========  =======  =======
 
 The first lies in ``u_beam1``, 21 um above its south edge, at the
-partition's ``scan_in[1]``: the partition's shift hold repair put a delay
-cell (``hold14738``) straight on that pin's net, and no diode inside the
+partition's ``scan_in[1]``: the hold repair of the partition's functional
+ECO, which times the scan inputs too, put a delay cell (``hold14738``)
+straight on that pin's net, and no diode inside the
 partition joins the net below Metal4, so the top's Metal4 wire to the pin
 counts against that small gate. 69 of the partition's 113 inputs have no
 diode inside it. Run 09's top had no marker on this deck. The miss stands

@@ -81,12 +81,13 @@ Closed in run 10:
 Open:
 
 - Strict antenna deck on run 10's top: one net, `u_beam1`'s `scan_in[1]`,
-  at Ant.b_Metal4 221.5 against 200 (220 may stand). Shift hold repair
-  tied the partition's pin straight to a delay cell, and no diode inside
-  the partition joins that net below Metal4. Mending it needs a partition
-  rebuild (a diode at each partition input inside the partition), and so a
-  new pair. Run 10's `make signoff` did not run this step, which was added
-  while it ran; `make signoff` on main now fails on it.
+  at Ant.b_Metal4 221.5 against 200 (220 may stand). The partition's
+  functional ECO tied that pin straight to a hold delay cell, and no
+  diode inside the partition joins that net below Metal4. Mending it
+  needs a partition rebuild (a diode at each partition input inside the
+  partition), and so a new pair. Run 10's `make signoff` did not run
+  this step, which was added while it ran; `make signoff` on main now
+  fails on it.
 - The ECO's closing `repair_design` works from the placement estimate and
   is judged only by the next round's extraction; in run 10 it left the
   partition's second round at -0.631 ns, which the third round sized back.
