@@ -184,6 +184,13 @@ in ``signoff/pending``; mending it means a diode beside each partition
 input inside the partition, and so a new pair. Sign-off's own antenna
 check passes at both levels.
 
+As a trial of that mend, a copy of the top's GDS got one
+``sg13g2_antennanp`` in the partition cell, in the filler gap beside
+``hold14738`` and joined to its input by a Metal1 strip (a GDS edit of
+the copy only, not a layout for sign-off). The strict check then passed
+on that copy (1,420 s): the 221.5 net was gone, and only the allowed
+201.0 net at (2,273.17, 175.84) in the top's strip was left.
+
 Release runs
 ------------
 
@@ -214,7 +221,8 @@ Still open
 ----------
 
 - ``antenna-strict``: one net of the top's GDS at 221.5 (above); needs
-  a diode at each partition input inside the partition and a new pair.
+  a diode at each partition input inside the partition and a new pair (a
+  trial on a GDS copy with one such diode passed).
 - The ECO's closing ``repair_design`` on the placement estimate can leave
   a round worse than it found it (-0.631 ns in the partition's second
   round); only the next round's extraction judges it.

@@ -85,7 +85,8 @@ Open:
   functional ECO tied that pin straight to a hold delay cell, and no
   diode inside the partition joins that net below Metal4. Mending it
   needs a partition rebuild (a diode at each partition input inside the
-  partition), and so a new pair. Run 10's `make signoff` did not run
+  partition), and so a new pair; one such diode, drawn into a copy of
+  the GDS as a trial, cleared the net. Run 10's `make signoff` did not run
   this step, which was added while it ran; `make signoff` on main now
   fails on it.
 - The ECO's closing `repair_design` works from the placement estimate and
