@@ -160,7 +160,7 @@ standard-cell area in um2.
      - pass (36 min, latch-up part 23 min)
      - 263,516
    * - `10 <10-release-pair.rst>`_
-     - ``4663e18`` to ``6e1a661`` (flow of ``4663e18``), one ``make signoff``
+     - ``4663e18`` to ``a465941`` (flow of ``4663e18``), one ``make signoff``
      - ``beam_part``
      - clean clone at eight threads, GDS, full sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
      - +0.240 (clk_main, flow); +0.241 in sign-off
