@@ -22,9 +22,9 @@ import subprocess
 import odb
 
 from parasitics import corner_spef, read_corner_parasitics
-from session import Clock, add_buffer, block, is_tree_cell, name_port_net, setting, start, tcl
-
-DIODE = "sg13g2_antennanp"
+from session import (DIODE, Clock, add_buffer, block, is_tree_cell, name_port_net, near, near_point,
+                     protect_inputs,
+                     setting, start, tcl)
 
 
 STAGES = {"func": ("5_2_route", "5_3_eco"), "shift": ("5_3_eco", "5_3_shift")}
@@ -245,8 +245,10 @@ def behind_buffer(name, net, location, pins):
 def mend_ports():
     """Every switching port meets a buffer: an input's logic loads go behind
     a buffer beside the pin, and an output driven by logic gets one ahead of
-    it. The clock ports (CLOCK_PORTS) are left to their trees, and the
-    diodes stay on the pin."""
+    it. The clock ports (CLOCK_PORTS) are left to their trees. A diode
+    beside the pin stays on it; one beside a gate that moves behind the
+    buffer moves with the gate, or it would hold the port's net out to where
+    the gate stands."""
     clocks = set(setting("CLOCK_PORTS", "clk_main clk_half scan_clk").split())
     # Numbered on from the port buffers of earlier rounds
     first = sum(1 for inst in block().getInsts() if inst.getName().startswith("mend_port_"))
@@ -265,7 +267,10 @@ def mend_ports():
                      and iterm.getInst().getMaster().getName() != DIODE]
             if not logic:
                 continue
-            behind_buffer(f"mend_port_{first + mended}", net, where, logic)
+            diodes = [iterm for iterm in net.getITerms() if iterm.getInst().getMaster().getName() == DIODE
+                      and not near_point(iterm.getInst(), where)
+                      and any(near(iterm.getInst(), gate.getInst()) for gate in logic)]
+            behind_buffer(f"mend_port_{first + mended}", net, where, logic + diodes)
         elif bterm.getIoType() == "OUTPUT":
             drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
             if not drivers or all(is_tree_cell(iterm.getInst()) for iterm in drivers):
@@ -341,6 +346,9 @@ def repair_round(reports, label, mode, limits=None, guarded=()):
         # the placement estimate; the next round's extraction judges it.
         tcl("estimate_parasitics -placement")
         tcl(f"repair_design -slew_margin {setting('SLEW_MARGIN', 0, int)} -cap_margin {setting('CAP_MARGIN', 0, int)}")
+    # Repair puts new gates on the inputs (port buffers, delay cells); each
+    # gets its diode
+    diodes = protect_inputs()
     locked = []
     for inst in block().getInsts():
         name = inst.getName()
@@ -379,7 +387,7 @@ def repair_round(reports, label, mode, limits=None, guarded=()):
     tcl("global_connect")
     with open(f"{reports}/{label}_drc.rpt") as handle:
         markers = handle.read().count("violation type")
-    result = {"mended_pins": mended, "changed_cells": len(touched), "rerouted_nets": len(nets),
+    result = {"mended_pins": mended, "input_diodes": diodes, "changed_cells": len(touched), "rerouted_nets": len(nets),
               "router_markers": markers, "antenna_nets": antennas}
     if mode == "shift":
         result["guarded_nets"] = len(kept)

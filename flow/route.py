@@ -5,11 +5,10 @@ import re
 
 import odb
 
-from session import Clock, block, setting, start, tcl, to_dbu
+from session import DIODE, Clock, block, protect_inputs, setting, start, tcl, to_dbu
 from detour import detour_crossings
 from stray import adopt_strays
 
-DIODE = "sg13g2_antennanp"
 ANTENNA_MARGIN = 30
 
 
@@ -115,6 +114,7 @@ def main():
     # buffers added below join no group, and the legalizer can't put such a
     # cell inside a fence, where repair_antennas needs them.
     release_regions()
+    input_diodes = protect_inputs()
 
     # Global route. Crowding Metal2 slows the detailed router most, so its
     # capacity is cut the furthest.
@@ -177,7 +177,7 @@ def main():
     with open(f"{reports}/drc.rpt") as handle:
         markers = handle.read().count("violation type")
     diodes = sum(1 for inst in block().getInsts() if inst.getMaster().getName() == DIODE)
-    summary = {"edge_diodes": edge_diodes, "detour_buffers": len(detoured), "overflow": excess, "router_markers": markers, "antenna_nets": antennas,
+    summary = {"edge_diodes": edge_diodes, "input_diodes": input_diodes, "detour_buffers": len(detoured), "overflow": excess, "router_markers": markers, "antenna_nets": antennas,
                "antenna_rounds": rounds, "diodes": diodes}
     with open(os.path.join(reports, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=2)

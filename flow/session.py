@@ -81,6 +81,59 @@ def name_port_net(bterm):
     return True
 
 
+DIODE = "sg13g2_antennanp"
+# A diode this close to a gate, edge to edge in um, serves it
+DIODE_REACH = 10.0
+
+
+def near(inst, other, reach=DIODE_REACH):
+    a, b = inst.getBBox(), other.getBBox()
+    dx = max(a.xMin() - b.xMax(), b.xMin() - a.xMax(), 0)
+    dy = max(a.yMin() - b.yMax(), b.yMin() - a.yMax(), 0)
+    return max(dx, dy) <= to_dbu(reach)
+
+
+def near_point(inst, point, reach=DIODE_REACH):
+    box = inst.getBBox()
+    dx = max(box.xMin() - point[0], point[0] - box.xMax(), 0)
+    dy = max(box.yMin() - point[1], point[1] - box.yMax(), 0)
+    return max(dx, dy) <= to_dbu(reach)
+
+
+def protect_inputs():
+    """A level's inputs join wires of the level around it, which the level's
+    own antenna check never sees: in run 10's top, u_beam1's scan_in[1]
+    broke the kit's rule on Metal4 inside the partition, where the
+    functional repair had put a delay cell straight on the input. Each gate
+    that an input (other than a clock port) drives gets a diode beside it,
+    unless a diode on the net already stands within DIODE_REACH. Returns
+    the count added; they are placed on their gate and left to the
+    legalizer."""
+    master = block().getDataBase().findMaster(DIODE)
+    clocks = set(setting("CLOCK_PORTS", "").split())
+    first = sum(1 for inst in block().getInsts() if inst.getName().startswith("input_diode_"))
+    added = 0
+    for bterm in block().getBTerms():
+        net = bterm.getNet()
+        if bterm.getIoType() != "INPUT" or net is None or net.getSigType() != "SIGNAL" \
+                or bterm.getName() in clocks:
+            continue
+        diodes = [iterm.getInst() for iterm in net.getITerms() if iterm.getInst().getMaster().getName() == DIODE]
+        gates = [iterm.getInst() for iterm in net.getITerms()
+                 if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != DIODE]
+        for gate in gates:
+            if any(near(diode, gate) for diode in diodes):
+                continue
+            diode = odb.dbInst_create(block(), master, f"input_diode_{first + added}")
+            diode.findITerm("A").connect(net)
+            box = gate.getBBox()
+            diode.setLocation(box.xMin(), box.yMin())
+            diode.setPlacementStatus("PLACED")
+            diodes.append(diode)
+            added += 1
+    return added
+
+
 def plain_name(name):
     """Instance names from a flattened netlist keep their escapes in the database."""
     return name.replace("\\", "")
