@@ -1,17 +1,17 @@
 name,figure,value
 beam_part,bench_snapshot_cycles,64
-beam_part,cell_area_um2,563409
+beam_part,cell_area_um2,563954
 beam_part,core_area_um2,1.79359e+06
 beam_part,die_area_um2,1.82439e+06
 beam_part,excepted_endpoints,0
 beam_part,exceptions,4
-beam_part,hold_slack_ns,0.070465
+beam_part,hold_slack_ns,0.054484
 beam_part,period_ns,8.6956
-beam_part,power_mw,20.2421
-beam_part,setup_slack_ns,0.2406
+beam_part,power_mw,20.2464
+beam_part,setup_slack_ns,0.175949
 beam_part,synth_cells,33610
 beam_part,timed_endpoints,12190
-beam_part,wire_length_um,2.04736e+06
+beam_part,wire_length_um,2.04131e+06
 lambro_dbf,bench_snapshot_cycles,64
 lambro_dbf,cell_area_um2,264175
 lambro_dbf,core_area_um2,8.28678e+06
