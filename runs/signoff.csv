@@ -13,15 +13,15 @@ beam_part,synth_cells,33610
 beam_part,timed_endpoints,12190
 beam_part,wire_length_um,2.04131e+06
 lambro_dbf,bench_snapshot_cycles,64
-lambro_dbf,cell_area_um2,264175
+lambro_dbf,cell_area_um2,265280
 lambro_dbf,core_area_um2,8.28678e+06
 lambro_dbf,die_area_um2,8.41887e+06
 lambro_dbf,excepted_endpoints,0
 lambro_dbf,exceptions,6
-lambro_dbf,hold_slack_ns,0.079298
+lambro_dbf,hold_slack_ns,0.084304
 lambro_dbf,period_ns,8.6956
-lambro_dbf,power_mw,90.5712
-lambro_dbf,setup_slack_ns,0.753133
+lambro_dbf,power_mw,90.5302
+lambro_dbf,setup_slack_ns,0.979688
 lambro_dbf,synth_cells,9920
 lambro_dbf,timed_endpoints,7864
-lambro_dbf,wire_length_um,1.39767e+06
+lambro_dbf,wire_length_um,1.3951e+06
