@@ -179,3 +179,23 @@ standard-cell area in um2.
      - 0
      - pass (2,253 s)
      - 264,175
+   * - `11 <11-input-diodes.rst>`_
+     - ``41f4608`` to ``8354baa`` (flow of ``41f4608``), one ``make signoff``
+     - ``beam_part``
+     - clean clone at eight threads, GDS, full sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
+     - +0.132 (clk_half, flow, last ECO round); +0.176 in sign-off
+     - 0
+     - +0.080 (func) and +0.054 (shift) in sign-off, fast
+     - 0
+     - pass (2,146 s)
+     - 563,954
+   * - `11 <11-input-diodes.rst>`_
+     - as above
+     - ``lambro_dbf``
+     - GDS around run 11's partition, full sign-off run: SIGNOFF PASS; release run cut off (machine replaced)
+     - +0.980 in sign-off; +0.280 flat
+     - 0
+     - +0.084 (shift) and +0.086 (func) in sign-off, fast; +0.078 flat
+     - 0
+     - pass (2,032 s)
+     - 265,280
