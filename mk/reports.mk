@@ -75,3 +75,20 @@ hold-buffer-report-bad:
 	@grep -q "^HOLD FAIL: missing $(HOLD_BAD)/5_3_shift/hold_cells.txt" $(HOLD_BAD)/missing.log \
 	    || { cat $(HOLD_BAD)/missing.log; echo "hold_buffer_report.py missed the missing list"; exit 1; }
 	@echo "hold_buffer_report.py failed on the inflated and on the missing hold list, as it must"
+
+# Mean clock arrival at the block's registers at each corner, flat across
+# the sign-off runs of both levels (integration notes, section Clocks)
+CLOCK_MEANS := sta -no_init -no_splash -threads 2 -exit scripts/clock_means.tcl
+.PHONY: clock-means
+clock-means:
+	@rm -f $(REPORT_DIR)/clock_means.txt && mkdir -p $(REPORT_DIR)
+	@for corner in $(SKEW_CORNERS); do \
+	    mkdir -p $(REPORT_WORK)/clock_means/$$corner; \
+	    TOP=lambro_dbf CORNER=$$corner OUT=$(REPORT_WORK)/clock_means/$$corner RUN=$(REPORT_RUN) COMMIT=$(REPORT_COMMIT) \
+	        NETLISTS="$(SKEW_PART_NETLIST) $(SKEW_TOP_NETLIST)" \
+	        SPEF=$(call run_spef,$(TOP_RUN),$$corner) PART_SPEF=$(call run_spef,$(PART_RUN),$$corner) \
+	        $(CLOCK_MEANS) > $(REPORT_WORK)/clock_means/$$corner.log 2>&1 \
+	        || { tail -n 5 $(REPORT_WORK)/clock_means/$$corner.log; exit 1; }; \
+	    grep "^MEAN " $(REPORT_WORK)/clock_means/$$corner.log; \
+	done
+	@cat $(foreach corner,$(SKEW_CORNERS),$(REPORT_WORK)/clock_means/$(corner)/means.txt) > $(REPORT_DIR)/clock_means.txt
