@@ -11,7 +11,7 @@ the ports do is specified in *Lambro-DBF interface*, and the internal
 design and budgets in *Lambro-DBF plan*. This note gives what the chip
 needs on top of those.
 
-Figures are those of the release pair, run 10, whose record gives the
+Figures are those of the release pair, run 12, whose record gives the
 reports they come from.
 
 Outline and pins
@@ -86,14 +86,14 @@ between the levels (*Lambro-DBF plan*, section Power).
 ==============  =====  =============================  ===================================
 Level           Share  Measured by sign-off           Supplied at
 ==============  =====  =============================  ===================================
-``beam_part``   1.5%   0.074% (run 10)                its 13 TopMetal1 pins of each net
-``lambro_dbf``  1.5%   0.104% (run 10)                its 28 TopMetal2 straps of each net
+``beam_part``   1.5%   0.074% (run 12)                its 13 TopMetal1 pins of each net
+``lambro_dbf``  1.5%   0.107% (run 12)                its 28 TopMetal2 straps of each net
 ==============  =====  =============================  ===================================
 
 Both figures assume ideal supplies at those pins, so the drop in the
 chip's own grid up to the straps is not part of the block's 3%. Sign-off
-gives 90.57 mW for the block under the workload run at the typical corner
-(run 10).
+gives 90.53 mW for the block under the workload run at the typical corner
+(run 12).
 
 Clocks
 ------
@@ -110,24 +110,26 @@ low while it shifts.
 =============  ========  ======================================  ==============================  ==============================
 Clock          Period    Source                                  Insertion, flat (slow / fast)   Skew, flat (slow / fast)
 =============  ========  ======================================  ==============================  ==============================
-``clk_main``   8.6956    pin ``clk_main``                        4.737 / 2.060                   0.456 / 0.246
-``clk_half``   17.3912   ``u_clocks/u_gate_half/u_cell/GCLK``    4.430 / 1.913                   0.524 / 0.247
-``clk_qtr``    34.7824   ``u_clocks/u_gate_qtr/u_cell/GCLK``     4.395 / 1.883                   0.378 / 0.171
+``clk_main``   8.6956    pin ``clk_main``                        4.730 / 2.057                   0.437 / 0.229
+``clk_half``   17.3912   ``u_clocks/u_gate_half/u_cell/GCLK``    4.501 / 1.972                   0.495 / 0.238
+``clk_qtr``    34.7824   ``u_clocks/u_gate_qtr/u_cell/GCLK``     4.474 / 1.910                   0.389 / 0.162
 ``scan_clk``   40.0      pin ``scan_clk``, shift mode only       not budgeted                    not budgeted
 =============  ========  ======================================  ==============================  ==============================
 
 Periods are in ns, and insertion delay is from the block's ``clk_main``
 pin to the registers of both levels, at most 5.1 ns, with skew at most
 0.8 ns (*Lambro-DBF plan*, section Clock budgets). The worst skew at a
-crossing register is 0.542 ns at the slow corner (``u_beam2``,
-clk_half to clk_main) and 0.306 ns at the fast one. The release figures
+crossing register is 0.434 ns at the slow corner (``u_beam0``,
+clk_main to clk_half) and 0.246 ns at the fast one. The release figures
 are in ``reports/crossing_skew.txt``.
 
 A chip register that talks to the block sees the block's registers late by
 their insertion delay. The port budgets count from the mean arrival at the
 block's own registers, in ns after the edge at the ``clk_main`` pin. The
-table gives that mean over every register of both levels, from flat timing
-of run 10 at each corner. Sign-off of the top alone reads the partitions
+table gives that mean over every flop of both levels, from flat timing
+of run 12 at each corner (``make clock-means``, ``scripts/clock_means.tcl``,
+report ``runs/reports/12/clock_means.txt``). The figures given here for
+run 10 came from a script that was not kept and are not comparable. Sign-off of the top alone reads the partitions
 as views and takes the mean over the top's own registers, which is
 earlier, and the top's repair allows for the difference (*Lambro-DBF
 plan*, section Clock budgets).
@@ -135,9 +137,9 @@ plan*, section Clock budgets).
 ============  ====================================  ====================================
 Clock         Mean arrival, slow (ns)               Mean arrival, fast (ns)
 ============  ====================================  ====================================
-``clk_main``  4.456                                 1.927
-``clk_half``  3.974                                 1.705
-``clk_qtr``   3.984                                 1.710
+``clk_main``  4.670                                 2.022
+``clk_half``  4.253                                 1.850
+``clk_qtr``   4.266                                 1.828
 ============  ====================================  ====================================
 
 For example, if the chip's tree reaches the ``clk_main`` pin 1.0 ns after
@@ -148,15 +150,15 @@ edge must reach the pin between 2.0 and 15.6 ns later.
 Inside the block the tree has a root at each clock gate. Each partition's
 ``clk_main`` and ``clk_half`` pins get trunks of their own, reached
 together, and the top puts them ahead of its own registers by the latency
-inside the partition, 2.091 ns
+inside the partition, 2.091 ns (run 10's views; not read again for run 12)
 at the slow corner. That latency is the midpoint of clk_half's shortest and
 longest clock path in ``lib/beam_part_slow.lib``, the shorter of the two
 pins'. The tree builder's own use of that latency is turned off
 (``flow/lambro_dbf.mk``). The partition was hardened with 0 to 0.15 ns of
 source latency on each clock pin, so the top must reach one partition's two
 pins within 0.15 ns of each other. The flat check measures
-0.116 ns (``u_beam1``, slow corner) at worst. Seen from its pins, the
-partition's own insertion delay is 2.527 ns
+0.095 ns (``u_beam0``, slow corner) at worst. Seen from its pins, the
+partition's own insertion delay (run 10) is 2.527 ns
 for clk_main and 2.328 ns for clk_half at the slow corner.
 
 Phase outputs
@@ -332,21 +334,21 @@ The read-back checks are these:
   Timed with its corner's SPEF, it must give the worst setup and hold slack
   of every clock, within 1 ps and on the same endpoints, that the
   project's constraints give in the same session setup. The worst figures
-  of the release pair, in ns from run 10's sign-off runs, are
+  of the release pair, in ns from run 12's sign-off runs, are
 
 ==============  =====  ===============================  ==============================
 Level           Mode   Setup, slow                      Hold, fast
 ==============  =====  ===============================  ==============================
-``lambro_dbf``  func   +0.753                           +0.079
-``lambro_dbf``  shift  +23.356                          +0.079
-``beam_part``   func   +0.241                           +0.080
-``beam_part``   shift  +22.337                          +0.070
+``lambro_dbf``  func   +0.980                           +0.084
+``lambro_dbf``  shift  +24.460                          +0.084
+``beam_part``   func   +0.176                           +0.080
+``beam_part``   shift  +22.225                          +0.054
 ==============  =====  ===============================  ==============================
 
 These rest on the partition's timing models at the top level, so the top's
 rows are estimates. The flat figures across both levels are
-+0.258 ns for functional setup at the slow corner and +0.079 ns for
-functional hold at the fast corner (run 10, own check ``flat-timing``).
++0.280 ns for functional setup at the slow corner and +0.078 ns for
+functional hold at the fast corner (run 12, own check ``flat-timing``).
 
 ``make handoff-bad`` damages a copy of the views (clk_half faster in one
 SDC, ``sdc.tcl`` sourced in another, a SPEF removed, the partition's GDS in
@@ -375,14 +377,9 @@ Open
   partition models is an estimate until it is timed flat.
 - One SDC per mode for all corners is not delivered, since OpenSTA times
   the generated clocks wrongly with several corners in one session.
-- Flat functional hold at the fast corner is +0.079 ns on
-  ``u_deframer/packet_addr[6]`` (scan data pin), the block's worst hold
+- Flat functional hold at the fast corner is +0.078 ns on
+  ``u_beam2/u_weights/u_store/write_data[18]``, the block's worst hold
   slack.
-- The stricter antenna deck of sign-off's closing notes (``make
-  antenna-strict``) finds one net of the release pair's top GDS over the
-  220 that may stand against the limit of 200: ``u_beam1``'s
-  ``scan_in[1]`` at 221.5 (Ant.b, Metal4). Sign-off's own antenna check
-  passes at both levels.
 - The static IR figures leave out the chip's grid, and no chip-level run
   has yet placed the abstract or routed to its pins.
 - The flow's stages and sign-off read the same standard-cell Liberty

@@ -130,7 +130,8 @@ Its full run (eight jobs, ``reports/11/lambro_dbf_signoff.txt``) passed
 30 checks: drc (2,032 s) and lvs, IR (0.107%), electrical 19 of 19, and
 ``levels``, which reads the partition's run. Setup is +0.980 ns (func,
 slow, the reset into ``u_beam1``) and hold +0.084 ns at the fast corner
-(shift; functional +0.086 ns at ``u_equalizer/coef_table[276]``).
+(both modes, ``u_deframer/snapshot1[14]`` to ``out_data[10]``, as run 12's
+rebuild of the same sources reads it).
 
 Flat across both levels (own check ``flat-timing``, both netlists and
 sign-off's parasitics):

@@ -195,7 +195,27 @@ standard-cell area in um2.
      - GDS around run 11's partition, full sign-off run: SIGNOFF PASS; release run cut off (machine replaced)
      - +0.980 in sign-off; +0.280 flat
      - 0
-     - +0.084 (shift) and +0.086 (func) in sign-off, fast; +0.078 flat
+     - +0.084 (both modes) in sign-off, fast; +0.078 flat
      - 0
      - pass (2,032 s)
+     - 265,280
+   * - `12 <12-rebuild.rst>`_
+     - ``3d8e754`` (flow of ``41f4608``), one ``make signoff`` on a new machine
+     - ``beam_part``
+     - clean clone at eight threads, GDS, full sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS; figures as run 11's
+     - +0.132 (clk_half, flow, last ECO round); +0.176 in sign-off
+     - 0
+     - +0.080 (func) and +0.054 (shift) in sign-off, fast
+     - 0
+     - pass (2,059 s)
+     - 563,954
+   * - `12 <12-rebuild.rst>`_
+     - as above
+     - ``lambro_dbf``
+     - GDS around run 12's partition, full sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS; hand-off built and read back
+     - +0.980 in sign-off; +0.280 flat
+     - 0
+     - +0.084 (both modes) in sign-off, fast; +0.078 flat
+     - 0
+     - pass (2,035 s)
      - 265,280

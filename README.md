@@ -11,22 +11,24 @@ lag-1 product of H) over a dwell to the moment processor. The top level
 generation, and four copies of one hardened partition `beam_part`, each with
 four SRAM macros.
 
-![Run 10 top with its four partitions, from the merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_10.png)
+![Run 12 top with its four partitions, from the merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_12.png)
 
-**Status.** Run 10 is the release pair: one `make signoff` from a clean
-clone of main (commit `4663e18`, 19:14 to 23:12 UTC, 3 h 58 min at the
+**Status.** Run 12 is the release pair: one `make signoff` from a clean
+clone of main (commit `3d8e754`, 05:49 to 09:27 UTC, 3 h 37 min at the
 Makefile's eight threads) built both levels from an empty build folder, and
 `signoff run` printed SIGNOFF PASS for the partition `beam_part` and for
 the top `lambro_dbf`, with every own check inside `make signoff` passing
 (flat timing, flat clocks, crossing skew, hold buffers, scan shift,
-four-state, input latency, each reset alone, partition utilization).
-Both levels were then run again with the release bars (`make
-release`, `signoff run --release`) and printed SIGNOFF PASS, and `make
-handoff` built and read back every view from the pair: this is release
-1.0 (below). One own check added during the run is missed and stands
-in `signoff/pending`: the strict antenna deck finds one net of the top's
-GDS at a ratio of 221.5, over the 220 that may stand (below). Run 10's
-timeline and figures are in `runs/10-release-pair.rst`.
+four-state, input latency, each reset alone, partition utilization and
+the strict antenna deck). Both levels were then run again with the release
+bars (`make release`, `signoff run --release`) and printed SIGNOFF PASS,
+and `make handoff` built and read back every view from the pair: this is
+release 1.1 (below). `signoff/pending` is empty. Run 12 built the sources
+of run 11 (a diode beside each gate that a level's input drives) again on
+a new machine, after run 11's build folder was lost with the old one
+before its top's release run ended; both levels' record figures came out
+the same as run 11's (`runs/signoff.csv` unchanged). The timelines and
+figures are in `runs/11-input-diodes.rst` and `runs/12-rebuild.rst`.
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
@@ -39,75 +41,73 @@ listed in `runs/runs.rst`.
 
 ## Targets and results
 
-Every figure is from run 10, the release pair, built at commit `4663e18`
-(flow) from one `make signoff`; sign-off figures are those of its record
-runs (`runs/signoff.csv`), flat figures those of its own checks.
+Every figure is from run 12, the release pair, built at commit `3d8e754`
+(flow of `41f4608`) from one `make signoff`; sign-off figures are those of
+its record runs (`runs/signoff.csv`), flat figures those of its own checks
+(`runs/reports/12/`).
 
-| Target | Limit | Run 10 |
+| Target | Limit | Run 12 |
 |---|---|---|
 | Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, sign-off at both levels) |
 | Input beat to beam accumulator | at most 10 half cycles | 7.5 (`make input-latency`, Icarus and yosys forms) |
 | Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1); goal `die_area_um2` met at both levels |
-| Partition utilization | 54 to 58% final | 57.36% |
-| Setup and hold, partition | met at every corner, both modes | setup +0.241 ns (func, slow), hold +0.070 ns (shift, fast) and +0.080 ns (func, fast) |
-| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.753 ns (func, slow), hold +0.079 ns (fast) |
-| Electrical limits | none over | none over at either level (19 of 19 items each); worst SRAM output 61.46 fF against 64 |
-| Flat timing across levels | met at every corner, both modes | func setup +0.258 ns (slow), func hold +0.079 ns (fast), shift hold +0.079 ns (fast) |
-| Insertion delay | at most 5.1 ns per functional clock | flat 4.737, 4.430, 4.395 ns (clk_main, clk_half, clk_qtr), slow |
-| Skew | at most 0.8 ns, crossings included | flat 0.456, 0.524, 0.378 ns; crossing registers at most 0.542 ns (slow) and 0.306 ns (fast) |
-| Partition clock pins | at most 0.15 ns apart | 0.116 ns (flat, slow) |
-| Hold buffers | under 10% of cell area | partition 2.33%, top 3.26%, block 2.43% |
-| Static IR drop | 1.5% per level | partition 0.074%, top 0.104% |
+| Partition utilization | 54 to 58% final | 57.42% |
+| Setup and hold, partition | met at every corner, both modes | setup +0.176 ns (func, slow), hold +0.054 ns (shift, fast) and +0.080 ns (func, fast) |
+| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.980 ns (func, slow), hold +0.084 ns (fast, both modes) |
+| Electrical limits | none over | none over at either level (19 of 19 items each); worst SRAM output 61.75 fF against 64 |
+| Flat timing across levels | met at every corner, both modes | func setup +0.280 ns (slow), func hold +0.078 ns (fast), shift hold +0.078 ns (fast) |
+| Insertion delay | at most 5.1 ns per functional clock | flat 4.730, 4.501, 4.474 ns (clk_main, clk_half, clk_qtr), slow |
+| Skew | at most 0.8 ns, crossings included | flat 0.437, 0.495, 0.389 ns; crossing registers at most 0.434 ns (slow) and 0.246 ns (fast) |
+| Partition clock pins | at most 0.15 ns apart | 0.095 ns (flat, slow) |
+| Hold buffers | under 10% of cell area | partition 2.28%, top 3.59%, block 2.41% |
+| Static IR drop | 1.5% per level | partition 0.074%, top 0.107% |
 | DRC, LVS | clean | clean at both levels (sign-off) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 26/30 and 18/20, top 28/30 and 20/20; survivors of earlier draws proved equivalent (`make mutants-prove`) |
-| Partition cells | planned 18,000 | 40,379 placed (macros and filler aside), LANES = 1 |
-| Strict antenna deck (own check) | ratio at most 200, 220 may stand | **one net at 221.5** (miss, `signoff/pending`) |
+| Partition cells | planned 18,000 | 40,503 placed (macros and filler aside), LANES = 1 |
+| Strict antenna deck (own check) | ratio at most 200, 220 may stand | no net over 200 (`make antenna-strict` on the merged top GDS) |
 
 The partition is larger than planned at any lane count, and one lane (eight
 beams per chip) was chosen as the nearest (run 01).
 
-Closed in run 10:
+Closed in runs 11 and 12:
 
-- The partition's SRAM outputs are repaired to 5% under their capacitance
-  limit, so sign-off's extraction no longer finds one over it (run 09:
-  64.79 fF).
-- The top's output hold is repaired against the whole block's mean clock
-  arrival, which flat timing uses (run 09: -0.010 ns at `scan_out[0]`,
-  now +0.079 ns worst flat hold).
-- The strict antenna deck of sign-off's closing notes is an own check
-  (`make antenna-strict`, a step of `make signoff` from commit `6c8f92b`).
+- Strict antenna deck: run 10's net at 221.5 (`u_beam1`'s `scan_in[1]`,
+  Ant.b Metal4) is gone. Routing and every ECO repair round now place a
+  diode beside each gate that a level's input drives, unless one on the
+  net already stands within 10 um, and the ECO's port buffers take the
+  diodes beside the gates they move (commit `41f4608`).
+- `make signoff` rebuilt the same pair from committed files on a new
+  machine, with the same record figures at both levels.
 
 Open:
 
-- Strict antenna deck on run 10's top: one net, `u_beam1`'s `scan_in[1]`,
-  at Ant.b_Metal4 221.5 against 200 (220 may stand). The partition's
-  functional ECO tied that pin straight to a hold delay cell, and no
-  diode inside the partition joins that net below Metal4. Mending it
-  needs a partition rebuild (a diode at each partition input inside the
-  partition), and so a new pair; one such diode, drawn into a copy of
-  the GDS as a trial, cleared the net. Run 10's `make signoff` did not run
-  this step, which was added while it ran; `make signoff` on main now
-  fails on it.
 - The ECO's closing `repair_design` works from the placement estimate and
-  is judged only by the next round's extraction; in run 10 it left the
-  partition's second round at -0.631 ns, which the third round sized back.
+  is judged only by the next round's extraction; in run 12 (as in run 11)
+  it left the partition's first round at -0.395 ns after hold repair, which
+  the second round sized back.
+- Input diodes stand up to 72 um from the gate they were placed for where
+  the detailed placer moved them out of the crowded strip along the pins
+  (81 of 148 gates, read from run 11's partition); the strict deck passes,
+  but a diode that far off relies on the router joining it low.
 - The detour buffers still leave 45 of the partition's port nets to the
   final stage to rename.
+- The strict antenna check names the kit's antenna deck in two places
+  (`mk/antenna.mk` and `scripts/antenna_strict.py`).
 
-## Release 1.0
+## Release 1.1
 
 | Item | Value |
 |---|---|
-| Version | 1.0 |
-| Pair | run 10, built by one `make signoff` of a clean clone at commit `4663e18`; record `runs/10-release-pair.rst` |
-| Sign-off | record runs SIGNOFF PASS at both levels (figures in `runs/signoff.csv`, commits `6e1a661` and `a465941`); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/10/*_release.txt` |
-| Hand-off | `make handoff` (views made at `a465941`): merged top GDS and partition GDS, partition LEF and Liberty at slow, typical and fast, top LEF, logic and power netlists and SPEF of both levels at each corner, resolved SDC for `func` and `shift` per level and corner, the crossing-skew and hold-buffer reports (`runs/reports/10/`), `MANIFEST.txt`; read back in OpenROAD and KLayout, and the written SDC time the final netlists as the source constraints do |
-| Integration notes | `doc/integration.rst`, with run 10's figures |
-| Open | strict antenna deck: one net at 221.5 against 200, 220 allowed (`signoff/pending`); the others listed above |
+| Version | 1.1 (1.0 was run 10's pair) |
+| Pair | run 12, built by one `make signoff` of a clean clone at commit `3d8e754`; record `runs/12-rebuild.rst` |
+| Sign-off | record runs SIGNOFF PASS at both levels (figures in `runs/signoff.csv`, as committed for run 11 in `d559b4b` and `8354baa` and written unchanged by run 12); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/12/*_release.txt` |
+| Hand-off | `make handoff` on run 12's pair (views made at `3d8e754`): merged top GDS and partition GDS, partition LEF and Liberty at slow, typical and fast, top LEF, logic and power netlists and SPEF of both levels at each corner, resolved SDC for `func` and `shift` per level and corner, the crossing-skew and hold-buffer reports (`runs/reports/12/`), `MANIFEST.txt` (31 files); read back in OpenROAD and KLayout, and the written SDC time the final netlists as the source constraints do |
+| Integration notes | `doc/integration.rst`, with run 12's figures |
+| Open | the items listed above; none is a sign-off item |
 
 The hand-off views are built, not committed: `make handoff` on a build
-folder of run 10's pair rebuilds them, and `make signoff` from a clean
+folder of run 12's pair rebuilds them, and `make signoff` from a clean
 clone of the pair's commit rebuilds the pair.
 ## Using it
 
