@@ -128,11 +128,12 @@ their insertion delay. The port budgets count from the mean arrival at the
 block's own registers, in ns after the edge at the ``clk_main`` pin. The
 table gives that mean over every flop of both levels, from flat timing
 of run 12 at each corner (``make clock-means``, ``scripts/clock_means.tcl``,
-report ``runs/reports/12/clock_means.txt``). The figures given here for
-run 10 came from a script that was not kept and are not comparable. Sign-off of the top alone reads the partitions
-as views and takes the mean over the top's own registers, which is
-earlier, and the top's repair allows for the difference (*Lambro-DBF
-plan*, section Clock budgets).
+report ``runs/reports/12/clock_means.txt``). The means this note gave for
+run 10 came from a script that was not kept and are not comparable with
+these. Sign-off of the top alone reads the partitions as views and takes
+the mean over the top's own registers, which is earlier, and the top's
+repair allows for the difference (*Lambro-DBF plan*, section Clock
+budgets).
 
 ============  ====================================  ====================================
 Clock         Mean arrival, slow (ns)               Mean arrival, fast (ns)
