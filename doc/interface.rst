@@ -236,6 +236,7 @@ Bits     Field
 7:0      dwells closed since reset, this one included (modulo 256)
 15:8     pulses in this dwell
 16       the dwell was closed by the 16-pulse limit
+23:20    dwells abandoned since the previous status word (ECO 1)
 31:24    gate count of the dwell (128 reads as ``8'h80``)
 34:32    steering set of the dwell
 47:40    pulses dropped outside a dwell since the previous status word
@@ -243,16 +244,52 @@ Bits     Field
 63:56    configuration errors since the previous status word
 =======  ==============================================================
 
-Counters saturate at 255. They count events up to and including the first
-beat after the dwell's last sample (normally its end beat), which copies
-them into the dwell's status word and clears them. Bit 16 is set only when
+Counters saturate at 255, and the abandoned-dwell count at 15. The first
+beat after the dwell's last sample (normally its end beat) copies them into
+the dwell's status word and clears them. If that beat is not an end beat,
+its protocol error is counted first, and the beat is then taken as one
+between pulses, so anything else that it counts (a dropped pulse, say) goes
+into the next status word. Reset clears the counters too. An abandoned
+dwell is not closed, so bits 7:0 do not count it. Bit 16 is set only when
 the 16-pulse limit closed the dwell, not when the 16th header already had
-its last bit. Other bits are zero.
+its last bit. Other bits, 19:17 among them, are zero.
+
+Bits 23:20 were added by ECO 1 on release 1.1, whose status word has them
+at zero. Each abandoned dwell (see `Dwells`_) counts one there and, as
+before, one protocol error in bits 55:48. The count lets the moment
+processor tell scheduled dwells lost to a scan restart from other protocol
+errors. The difference of the two counts is exact only while bits 23:20 are
+under 15 and bits 55:48 under 255. The cases below have a fixed outcome.
+
+- A first-pulse header that arrives as a dwell's 16th pulse abandons the
+  dwell of 15 pulses (the 16-pulse limit applies only to a header without
+  the first bit). It counts one abandoned dwell and one protocol error, and
+  the new dwell starts with that pulse as its first.
+- An abandon never comes while the previous dwell's status word is still
+  waiting to leave. That word leaves about 40 clk_qtr cycles after its
+  dwell's last sample, and the earliest abandon after it ends a new dwell's
+  whole first pulse (a header, 64 samples and an end beat at least). Its
+  counts were taken at the first beat after that last sample in any case,
+  so the abandon goes into the next dwell's status word.
+- A first-pulse header in place of the end beat of a dwell's last pulse
+  abandons nothing, since that dwell is closed. It counts one protocol error
+  in the closing dwell's status word and opens a new dwell.
+- A header inside a pulse, a dropped one included, abandons nothing. It
+  stands as a zero sample pair and counts one protocol error (see
+  `Errors`_), so only a header taken between pulses can abandon a dwell.
+- Sixteen or more abandons before one status word read as 15 there, while
+  the protocol error count goes on to 255.
+- A reset between an abandon and the next status word clears the count, so
+  that word does not show it. A status word still waiting at the reset is
+  lost with it (see `Reset`_).
+- A dwell that is open when reset comes is lost without being counted as
+  abandoned.
 
 Dwells
 ------
 
-A dwell opens with a first-pulse header and closes after its last pulse.
+A dwell opens with a first-pulse header and closes with the last sample of
+its last pulse.
 The following cases have a fixed outcome.
 
 - A pulse whose header is not a first pulse, while no dwell is open, is
@@ -262,7 +299,8 @@ The following cases have a fixed outcome.
   and the status word shows bit 16. A 17th pulse without the first bit is
   then dropped and counted.
 - A first-pulse header while a dwell is open abandons that dwell without
-  records or status, counts a protocol error and opens a new dwell.
+  records or status, counts a protocol error and an abandoned dwell
+  (status bits 23:20, ECO 1) and opens a new dwell.
 - A new dwell's first pulse may follow the previous dwell's last pulse at
   once. The last gate of each dwell is corrected and accumulated with that
   dwell's own set and gate count, and the merge ends the dwell after its own

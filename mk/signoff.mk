@@ -17,7 +17,7 @@ part_spef = $(or $(FLAT_SPEF),$(call run_spef,$(PART_RUN),$(1)))
 
 SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat \
     partition-utilization hold-buffer-area scan-shift fourstate input-latency reset-alone \
-    crossing-skew hold-buffer-report antenna-strict
+    crossing-skew hold-buffer-report antenna-strict $(ECO_STEPS)
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(LEVELS)) \
     flat-timing flat-timing-beam_part flat-timing-bad \
@@ -66,7 +66,8 @@ $(addprefix release-,$(LEVELS)): release-%:
 
 # What a step reads: the sign-off configuration and what it names, the
 # stamps of the build stages, and the steps before it
-JUDGED := $(wildcard rtl/* tb/* tests/cases/*.hex designs/* constraints/* signoff/*)
+# The ECO's configuration and design file are the ECO's steps' alone
+JUDGED := $(filter-out $(ECO_JUDGED),$(wildcard rtl/* tb/* tests/cases/*.hex designs/* constraints/* signoff/*))
 STEP_INPUTS_signoff-beam_part := $(JUDGED) build/beam_part/6_final.sha build/beam_part/views.sha
 STEP_INPUTS_signoff-lambro_dbf := $(JUDGED) build/beam_part/6_final.sha build/beam_part/views.sha build/lambro_dbf/6_final.sha
 TOP_CHECK_INPUTS := $(CHECKS)/signoff-beam_part.sha $(CHECKS)/signoff-lambro_dbf.sha

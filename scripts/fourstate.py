@@ -8,10 +8,12 @@ import sys
 import kit_models
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-out = os.path.join(root, "build", "fourstate")
+# DESIGN_JSON names another design file (the ECO's patched sources)
+design_file = os.environ.get("DESIGN_JSON", os.path.join("designs", "lambro_dbf.json"))
+out = os.path.join(root, "build", "fourstate", os.path.splitext(os.path.basename(design_file))[0])
 os.makedirs(out, exist_ok=True)
 
-design = json.load(open(os.path.join(root, "designs", "lambro_dbf.json")))
+design = json.load(open(os.path.join(root, design_file)))
 files = [os.path.join(root, name) for name in design["files"]]
 
 # Icarus does not read every SystemVerilog form we use, so yosys elaborates

@@ -4,7 +4,8 @@
 usage: scan_shift.py LEVEL NETLIST [MORE_NETLISTS...]
 
 Chain lengths come from the flow's placement report, so a netlist whose
-chains do not shift the stated number of flops fails.
+chains do not shift the stated number of flops fails. SCAN_BUILD names the
+build folder (build/eco for the ECO's top, whose stage writes its own).
 """
 import json
 import os
@@ -16,13 +17,14 @@ import kit_models
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 level, netlists = sys.argv[1], [os.path.abspath(name) for name in sys.argv[2:]]
-out = os.path.join(root, "build", "scan_shift", level)
+build = os.path.join(root, os.environ.get("SCAN_BUILD", "build"))
+out = os.path.join(build, "scan_shift", level)
 os.makedirs(out, exist_ok=True)
 
 # Chain lengths: own chains from this level's report, and for the top the
 # partition's chains behind ports 3 + 2p + d
 def chains_of(name):
-    with open(os.path.join(root, "build", name, "reports", "4_place", "summary.json")) as handle:
+    with open(os.path.join(build, name, "reports", "4_place", "summary.json")) as handle:
         return {chain["index"]: chain["flops"] for chain in json.load(handle)["chains"]}
 
 lengths = chains_of(level)
