@@ -95,3 +95,57 @@ it. Bench runs are named as in ``designs/lambro_dbf.json``.
      - medium
      - both resets are judged at the clk_half edge that ends a transfer's half cycle. ``start_main`` is no longer reset or gated, the read counter starts on ``start_main && rst_half_n``, and the weight port takes its write on the clk_half edge and writes it at the next main edge
      - ``make reset-alone`` (each reset alone in mid-traffic, a pulse start, weight write or correction write in the first cycle after it, the last low sample on a clk_half edge and on a middle edge). Four of its ten runs fail without the fix
+
+ECO 1 review
+------------
+
+The changed interface specification for ECO 1 (status bits 23:20) was
+reviewed against the requirements and the plan alone, by working beat
+sequences through it. G = 1 in every case, so a pulse is a header, 64
+samples and an end beat. The bench run ``abandoned_dwells`` is in the ECO's
+design file (``designs/lambro_dbf_eco.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 29 29
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A first-pulse header inside a pulse (a scan restart at sample 11 of a middle pulse) either abandons the open dwell, as Dwells read, or stands as a zero sample pair, as Errors read; the two give different status words
+     - high
+     - specification: only a header taken between pulses abandons a dwell; inside any pulse, a dropped one included, a header is a zero sample pair and one protocol error. The RTL and model already behave so
+     - bench run ``abandoned_dwells`` (a first-pulse header at sample 9 of a pulse, no abandon counted)
+   * - E2
+     - A first-pulse header in place of the end beat of a dwell's last pulse: if the dwell were still open until its end beat, the header would abandon a dwell whose records have been sent
+     - medium
+     - specification: a dwell closes with the last sample of its last pulse; the header counts one protocol error in the closing dwell's word and opens a new dwell
+     - bench run ``abandoned_dwells`` (headers straight after a dwell's last sample, no end beats)
+   * - E3
+     - Two readings of bits 7:0 after an abandon (1 or 2 dwells closed)
+     - medium
+     - specification: an abandoned dwell is not closed, so bits 7:0 do not count it
+     - bench run ``abandoned_dwells`` (every status word compared in full)
+   * - E4
+     - The case of an abandon while the previous status word waits cannot arise: the word leaves 38 clk_qtr cycles after the beat that takes its counts, and the earliest abandon comes 65 beats after that beat
+     - low
+     - specification states the timing and the outcome; the counting window closes at that beat in any case
+     - bench run ``abandoned_dwells`` (the earliest abandon after a status word is taken, which lands in the next word)
+   * - E5
+     - 17 abandons then a closing pulse read 15 abandoned and 17 protocol errors, so errors minus abandons reports two errors that did not happen
+     - low
+     - specification: the difference is exact only while bits 23:20 are under 15 and bits 55:48 under 255
+     - bench run ``abandoned_dwells`` (15 and 17 abandons before one status word)
+   * - E6
+     - The plan did not record the change
+     - low
+     - row in the plan's table of changes after the freeze
+     - this document and the plan
+   * - E7
+     - A face still on release 1.1 that abandons a dwell reads the same as a face with ECO 1 that saw one stray end beat
+     - low
+     - integration notes: bits 23:20 count from ECO 1 on, so the release of every face must be known to the moment processor
+     - none in the block (a chip integration item)

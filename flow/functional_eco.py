@@ -85,6 +85,13 @@ def main():
     tcl("apply_settings")
     database = block().getDataBase()
     netlist = Netlist(setting("ECO_NETLIST"), setting("DESIGN"))
+
+    # The incremental global route starts ahead of every edit, since it
+    # learns of new and changed nets only while it is open. Started after
+    # them, it left 27 of the new nets without guides, and open.
+    tcl("remove_fillers")
+    tcl(f"set_routing_layers -signal {setting('MIN_LAYER')}-{setting('MAX_LAYER')}")
+    tcl("global_route -start_incremental")
     clock.lap("load")
 
     # Directions of every pin in the netlist, from the masters
@@ -375,9 +382,6 @@ def main():
 
     # Placement of the new cells alone, then the nets that they touch are
     # routed again
-    tcl("remove_fillers")
-    tcl(f"set_routing_layers -signal {setting('MIN_LAYER')}-{setting('MAX_LAYER')}")
-    tcl("global_route -start_incremental")
     edge_diodes = protect_edges(added.values())
     input_diodes = protect_inputs()
     new_names = {inst.getName() for inst in block().getInsts()} - start_names

@@ -8,7 +8,9 @@ HANDOFF_THREADS ?= 2
 HANDOFF_COMMIT ?= $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo -dirty)
 
 HANDOFF_VIEWS := python3 scripts/handoff/views.py
-HANDOFF_PAIR = --part-build build/beam_part --top-build build/lambro_dbf --part-run $(PART_RUN) --top-run $(TOP_RUN)
+HANDOFF_TOP_BUILD ?= build/lambro_dbf
+HANDOFF_RELEASE ?= release 1.1
+HANDOFF_PAIR = --part-build build/beam_part --top-build $(HANDOFF_TOP_BUILD) --part-run $(PART_RUN) --top-run $(TOP_RUN)
 HANDOFF_OPENROAD := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_SESSIONS := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow typ fast,$(level).$(mode).$(corner))))
 HANDOFF_CHECKS := manifest gds readback timing
@@ -27,7 +29,7 @@ handoff-views:
 	@test -n "$(HANDOFF)" && rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF)/lef $(HANDOFF)/sdc $(HANDOFF_LOGS)
 	$(HANDOFF_VIEWS) collect --out $(HANDOFF) $(HANDOFF_PAIR) --reports $(RELEASE_REPORTS)
-	DATABASE=build/lambro_dbf/6_final.odb LEF=$(HANDOFF)/lef/lambro_dbf.lef \
+	DATABASE=$(HANDOFF_TOP_BUILD)/6_final.odb LEF=$(HANDOFF)/lef/lambro_dbf.lef \
 	    $(HANDOFF_OPENROAD) scripts/handoff/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/abstract.log; exit 1; }
 	@# Constraints as read at each corner, written out resolved
@@ -37,7 +39,7 @@ handoff-views:
 	    $(call handoff_timing,$$1,$$2,$$3,constraints/$$1_$$2.sdc,$(HANDOFF_LOGS)/$$session.source,WRITE=$(HANDOFF)/sdc/$$1_$$2_$$3.sdc) \
 	        || { tail -5 $(HANDOFF_LOGS)/$$session.source.log; exit 1; }; \
 	done
-	$(HANDOFF_VIEWS) manifest --out $(HANDOFF) $(HANDOFF_PAIR) --commit $(HANDOFF_COMMIT)
+	$(HANDOFF_VIEWS) manifest --out $(HANDOFF) $(HANDOFF_PAIR) --commit $(HANDOFF_COMMIT) --release "$(HANDOFF_RELEASE)"
 
 # Every check runs, and the target fails at the end if one failed
 handoff-check:
@@ -100,3 +102,31 @@ handoff-bad:
 	    grep -q "$$fault" $(HANDOFF_BAD)/logs/check_*.log || { echo "handoff-check missed: $$fault"; exit 1; }; \
 	done
 	@echo "handoff-check failed on each damaged view, as it must"
+
+# Views of the ECO'd top beside the partition's, which must be release 1.1's
+# own (make handoff first builds those into HANDOFF); the top's LEF must
+# keep every pin
+HANDOFF_ECO := build/handoff-eco
+.PHONY: handoff-eco handoff-eco-compare handoff-eco-compare-bad
+handoff-eco:
+	+@$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_TOP_BUILD=$(ECO_OUT) TOP_RUN=$(ECO_RUN) \
+	    RELEASE_REPORTS=$(REPORT_DIR)/eco HANDOFF_RELEASE="release 1.2, ECO 1 (abandoned dwells) on release 1.1"
+	+@$(MAKE) --no-print-directory handoff-eco-compare
+
+handoff-eco-compare:
+	$(HANDOFF_VIEWS) compare --out $(HANDOFF_ECO) --base $(HANDOFF)
+
+# A partition view and a top pin that differ from the base must both fail
+handoff-eco-compare-bad:
+	@rm -rf $(HANDOFF_BAD)-eco && mkdir -p $(HANDOFF_BAD)-eco
+	cp -rl $(HANDOFF_ECO) $(HANDOFF_BAD)-eco/views
+	cd $(HANDOFF_BAD)-eco/views && \
+	    sed '0,/RECT /s/RECT \([0-9.]*\) /RECT 1\1 /' lef/lambro_dbf.lef > changed.lef && \
+	    mv changed.lef lef/lambro_dbf.lef && \
+	    sed 's/^\(lib\/beam_part_fast.lib *[0-9]* *\)[0-9a-f]/\10/' MANIFEST.txt > changed.txt && mv changed.txt MANIFEST.txt
+	! $(HANDOFF_VIEWS) compare --out $(HANDOFF_BAD)-eco/views --base $(HANDOFF) > $(HANDOFF_BAD)-eco/compare.log 2>&1
+	@for fault in "lib/beam_part_fast.lib differs from the base" "pin .* of lambro_dbf.lef differs from the base"; do \
+	    grep -q "$$fault" $(HANDOFF_BAD)-eco/compare.log || { cat $(HANDOFF_BAD)-eco/compare.log; \
+	        echo "views.py compare missed: $$fault"; exit 1; }; \
+	done
+	@echo "views.py compare failed on the changed partition view and the moved top pin, as it must"

@@ -28,7 +28,7 @@ flat-timing-eco clock-skew-flat-eco crossing-skew-eco:
 scan-shift-eco:
 	SCAN_BUILD=$(ECO_BUILD) python3 scripts/scan_shift.py lambro_dbf $(ECO_OUT)/6_final.v build/beam_part/6_final.v
 
-fourstate-eco:
+fourstate-eco: eco-src
 	DESIGN_JSON=designs/lambro_dbf_eco.json python3 scripts/fourstate.py
 
 hold-buffer-area-eco:

@@ -135,6 +135,8 @@ def manifest(args):
     width = max(len(path) for path, _, _ in rows)
     with open(os.path.join(args.out, MANIFEST), "w") as handle:
         handle.write(f"# Lambro-DBF hand-off views, made by make handoff at commit {args.commit}\n")
+        if args.release:
+            handle.write(f"# Views of {args.release}\n")
         for level, run in (("beam_part", args.part_run), ("lambro_dbf", args.top_run)):
             report = signed_off(run)
             handle.write(f"# {level}: sign-off run {run}, SIGNOFF {report['verdict']} (signoff {report['version']})\n")
@@ -288,9 +290,46 @@ def check(args):
     sys.exit(1 if failed else 0)
 
 
+def manifest_rows(folder):
+    path = os.path.join(folder, MANIFEST)
+    if not os.path.exists(path):
+        sys.exit(f"HANDOFF FAIL: no {path}")
+    with open(path) as handle:
+        return {line.split()[0]: line.split()[2] for line in handle if line.strip() and not line.startswith("#")}
+
+
+def lef_pins(path):
+    """Each PIN block of a LEF, by pin name."""
+    with open(path) as handle:
+        text = handle.read()
+    return {name: block for block, name in re.findall(r"(^\s*PIN (\S+)\n.*?^\s*END \2\n)", text, re.S | re.M)}
+
+
+def compare(args):
+    """The partition's views equal the base's, and the top's LEF keeps every pin."""
+    failed = []
+    views, base = manifest_rows(args.out), manifest_rows(args.base)
+    partition = sorted(name for name in base if os.path.basename(name).startswith("beam_part"))
+    for name in partition:
+        if views.get(name) != base[name]:
+            failed.append(f"{name} differs from the base")
+    print(f"partition views: {len(partition)} compared by checksum")
+    pins = lef_pins(os.path.join(args.out, "lef", "lambro_dbf.lef"))
+    base_pins = lef_pins(os.path.join(args.base, "lef", "lambro_dbf.lef"))
+    if not base_pins:
+        failed.append("the base's lambro_dbf.lef has no pin")
+    for name in sorted(set(pins) | set(base_pins)):
+        if pins.get(name) != base_pins.get(name):
+            failed.append(f"pin {name} of lambro_dbf.lef differs from the base")
+    print(f"top pins: {len(base_pins)} compared")
+    for line in failed:
+        print(f"HANDOFF FAIL: {line}")
+    sys.exit(1 if failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("collect", "manifest", "check"))
+    parser.add_argument("step", choices=("collect", "manifest", "check", "compare"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--part-build", default="build/beam_part")
     parser.add_argument("--top-build", default="build/lambro_dbf")
@@ -298,8 +337,10 @@ def main():
     parser.add_argument("--top-run", default="build/signoff/lambro_dbf")
     parser.add_argument("--reports", default="runs/reports/release")
     parser.add_argument("--commit", default="unknown")
+    parser.add_argument("--release", default="")
+    parser.add_argument("--base", help="hand-off folder of the release that an ECO starts from")
     args = parser.parse_args()
-    {"collect": collect, "manifest": manifest, "check": check}[args.step](args)
+    {"collect": collect, "manifest": manifest, "check": check, "compare": compare}[args.step](args)
 
 
 main()
