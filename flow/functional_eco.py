@@ -70,6 +70,13 @@ def pin_name(pin, connection, index):
     return pin if len(connection) == 1 else f"{pin}[{len(connection) - 1 - index}]"
 
 
+def database_name(name):
+    """A flattened name as the database keeps the released ones, with its
+    hierarchy separators and brackets escaped. Left bare, the brackets read
+    as a bus bit, and the written SPEF no longer matched the netlist."""
+    return re.sub(r"([/\[\]])", r"\\\1", name)
+
+
 def is_flop(master):
     return master in scan.SCAN_TWINS or master in scan.SCAN_FLOPS
 
@@ -206,7 +213,7 @@ def main():
     # equivalence matches them, and take their scan twins
     def new_net(bit):
         if bit not in nets:
-            name = bit if bit in new_q else PREFIX + re.sub(r"\W", "_", bit).strip("_")
+            name = database_name(bit) if bit in new_q else PREFIX + re.sub(r"\W", "_", bit).strip("_")
             nets[bit] = odb.dbNet_create(block(), name)
         return nets[bit]
 
@@ -216,7 +223,7 @@ def main():
         if cell in gates:
             name = PREFIX + re.sub(r"\W", "_", cell).strip("_")
         else:
-            name = cell
+            name = database_name(cell)
             master = scan.SCAN_TWINS[master]
         inst = odb.dbInst_create(block(), database.findMaster(master), name)
         if inst is None:
