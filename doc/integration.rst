@@ -151,16 +151,21 @@ edge must reach the pin between 2.0 and 15.6 ns later.
 Inside the block the tree has a root at each clock gate. Each partition's
 ``clk_main`` and ``clk_half`` pins get trunks of their own, reached
 together, and the top puts them ahead of its own registers by the latency
-inside the partition, 2.091 ns (run 10's views; not read again for run 12)
-at the slow corner. That latency is the midpoint of clk_half's shortest and
-longest clock path in ``lib/beam_part_slow.lib``, the shorter of the two
-pins'. The tree builder's own use of that latency is turned off
+inside the partition, 2.143 ns at the slow corner. That latency is the
+midpoint of clk_half's shortest and longest rising clock path in
+``lib/beam_part_slow.lib`` (1.928 and 2.359 ns), the shorter of the two
+pins'. The figures are read from the release pair's views as run 13
+rebuilt them, which equal release 1.1's. The tree builder's own use of that latency is turned off
 (``flow/lambro_dbf.mk``). The partition was hardened with 0 to 0.15 ns of
 source latency on each clock pin, so the top must reach one partition's two
 pins within 0.15 ns of each other. The flat check measures
 0.095 ns (``u_beam0``, slow corner) at worst. Seen from its pins, the
-partition's own insertion delay (run 10) is 2.527 ns
-for clk_main and 2.328 ns for clk_half at the slow corner.
+partition's mean insertion delay to its registers is 2.482 ns for clk_main
+and 2.138 ns for clk_half at the slow corner, and 1.067 and 0.951 ns at
+the fast one (``beam_part_slow.latency`` and ``beam_part_fast.latency``,
+written with the views by ``flow/views.tcl``). The figures of 2.527 and
+2.328 ns that this note gave for run 10 were not traced to one of these
+files and are withdrawn.
 
 Phase outputs
 -------------
@@ -367,6 +372,25 @@ sign-off's timing and the hand-off checks read the flow platform's
 standard-cell Liberty files (revision 0.1.3), and the SRAMs' Liberty
 files from the kit.
 ``MANIFEST.txt`` records the versions each hand-off was made with.
+
+ECO 1
+-----
+
+ECO 1 adds one status field: bits 23:20 of the status word count the
+dwells abandoned since the previous status word (*Lambro-DBF interface*,
+section Output records). It is a change of the top's deframer and status
+path only. No pin, port budget, clock, supply or view format changes, the
+partition's views are release 1.1's own, and ``make handoff-eco`` checks
+both (partition views by checksum, the top's LEF pin by pin). The chip
+takes the ECO'd top's GDS, netlists, SPEF and resolved SDC from
+``build/handoff-eco/``, whose manifest names the ECO.
+
+A face still on release 1.1 reads zero in bits 23:20 and counts an
+abandoned dwell only as a protocol error, so it reads the same as an ECO 1
+face that saw one stray end beat. The moment processor must therefore know
+the release of every face that it reads. Bits 23:20 saturate at 15, and
+the difference between protocol errors and abandons is exact only while
+bits 23:20 are under 15 and bits 55:48 under 255.
 
 Open
 ----

@@ -25,3 +25,16 @@ lambro_dbf,setup_slack_ns,0.979688
 lambro_dbf,synth_cells,9920
 lambro_dbf,timed_endpoints,7864
 lambro_dbf,wire_length_um,1.3951e+06
+lambro_dbf_eco,bench_snapshot_cycles,64
+lambro_dbf_eco,cell_area_um2,267183
+lambro_dbf_eco,core_area_um2,8.28678e+06
+lambro_dbf_eco,die_area_um2,8.41887e+06
+lambro_dbf_eco,excepted_endpoints,0
+lambro_dbf_eco,exceptions,6
+lambro_dbf_eco,hold_slack_ns,0.083547
+lambro_dbf_eco,period_ns,8.6956
+lambro_dbf_eco,power_mw,90.5435
+lambro_dbf_eco,setup_slack_ns,0.690473
+lambro_dbf_eco,synth_cells,10265
+lambro_dbf_eco,timed_endpoints,7912
+lambro_dbf_eco,wire_length_um,1.41189e+06

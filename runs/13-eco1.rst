@@ -1,0 +1,112 @@
+13: release 1.1 rebuilt, and ECO 1 on its top
+=============================================
+
+.. image:: img/lambro_dbf_13_eco.png
+   :width: 600
+
+The ECO'd top with its four partitions, drawn from the ECO's merged GDS
+(``build/eco/lambro_dbf/6_final.gds``) by ``scripts/top_picture.py``.
+
+ECO 1 puts the count of abandoned dwells into status bits 23:20
+(*Lambro-DBF interface*, section Output records). It is made on release
+1.1's routed top, not by a rebuild: the patched RTL, model and bench are
+copies with ``eco/*.patch`` applied (``make eco-src``), the patched RTL is
+synthesized with the flow's own script, and ``flow/functional_eco.py``
+brings the changed logic into ``build/lambro_dbf/6_final.odb``. The flow's
+own ``eco``, ``shift`` and ``final`` stages then repair and finish the
+result in ``build/eco/lambro_dbf``. The partition is not touched.
+
+Release 1.1 rebuilt
+-------------------
+
+``make signoff`` from an empty build folder of a clean clone of main at
+``685c550`` (release 1.1's sources; the ECO was not yet on main) ran from
+16:06 to 18:00 UTC on 2026-12-22 (114 minutes at eight threads) and ended
+with status 0. Both record runs printed SIGNOFF PASS (29 checks for
+``beam_part``, 30 for ``lambro_dbf``) and wrote ``runs/signoff.csv`` back
+unchanged, so every recorded figure is release 1.1's. Every own check
+passed. This folder is the ECO's start.
+
+The crossing-skew, hold-buffer, mean-arrival and strict antenna reports of
+that pair were written again under this run's number by ``make
+crossing-skew hold-buffer-report clock-means antenna-strict REPORT_RUN=13``
+(``reports/13/``), with the same figures as run 12's. ``make handoff``
+built and read back the pair's views (``build/handoff``), which the ECO's
+hand-off is compared with.
+
+The ECO
+-------
+
+``flow/functional_eco.py`` finds the registers of the patched netlist that
+the released database lacks (matched by register name, without the suffix
+of Yosys's cell type), and the existing registers whose next state reads
+one of them. It copies their fan-in cones from the patched netlist back to
+registers, ports and partition pins, connecting the cones behind the
+buffers that already carry those signals. Then it sweeps the old cones
+that nothing reads any more. New cells start where the cells they join
+stand, and are legalized with every released cell locked. The new
+registers take the scan twin of their cell, the nearest clock leaf of
+their own clock with room under the fanout limit of 8, the nearest scan
+enable net with room, and a place in their domain's chain where they add
+the least wire.
+
+=================================  ===========================================================
+Netlist difference                 Run 13
+=================================  ===========================================================
+Registers added                    ``u_deframer/abandon_count[3:0]``,
+                                   ``u_deframer/snapshot0[52:49]`` and ``snapshot1[52:49]``
+Registers changed                  ``out_data[23:20]`` (new cones)
+Cells added by the ECO stage       119: 12 scan flops, 106 gates (38 of them
+                                   ``sg13g2_buf_1``), a tie cell and one input diode
+Cells removed                      14: the 12 gates of the old cones of ``out_data[23:20]``
+                                   and two wire buffers that fed only them
+Cells added by repair              35: 15 hold delay cells (``sg13g2_dlygate4sd3_1``), 19
+                                   buffers of ``repair_design`` and a diode. Sign-off's
+                                   ``cells_added`` reads 152 of the 154 instances
+Cells resized or moved             0 and 0 (sign-off's ``[frozen]`` figures)
+Scan                               the 12 registers join chain 2 (clk_qtr) after
+                                   ``pulse_first``, which grows from 381 to 393 flops
+Clock                              the new registers hang on existing clk_qtr leaves and
+                                   on the two snapshot clock gates' leaves
+=================================  ===========================================================
+
+The flow's functional stage found hold at -0.034 ns (clk_qtr, fast) on the
+new paths and ran one repair round (15 delay cells and 19 buffers, 42
+cells placed and 75 nets routed again), after which hold was +0.084 ns and no limit of the
+views was broken. The shift stage found nothing to repair.
+
+=========================  ====================  ====================
+Top, sign-off              Release 1.1 (run 13)  ECO 1 (run 13)
+=========================  ====================  ====================
+Setup, func, slow          +0.980 ns             +0.690 ns
+Hold, func, fast           +0.084 ns             +0.084 ns
+Cells                      15,098                15,238
+Cell area                  265,280 um2           267,183 um2
+Signal wire                1,395,013 um          1,411,805 um
+=========================  ====================  ====================
+
+The worst setup path after the ECO runs from ``rst_half_n`` through
+``hold14334``, one of the new delay cells: hold repair put it on the
+shared ``rst_half_n`` fan-out rather than on the new branch, so every load
+behind it is 0.9 ns later. Timing is still met, and the fix (a delay cell
+on the new branch alone) is left open.
+
+What failed
+-----------
+
+- The first ECO build (by hand at six threads, 17:40 to 18:19) opened its
+  incremental global route after the netlist edits. The router then had
+  no guides for the new nets, and sign-off found 27 of them open (routing,
+  LVS, parasitics). The route is now opened before every edit, and a
+  routing check of the next ECO database passed (6 of 6 items).
+- That sign-off run also read the database while a second build at eight
+  threads (the Makefile's count, which the stage stamps record) replaced
+  it, so its other failures (power, drop) were not read further.
+- The second build named the new registers and nets without the escapes
+  that the released names carry in the database. Equivalence and
+  ``[frozen]`` passed, but the written SPEF did not match the netlist and
+  the power and drop checks could not run. The third build (commit
+  ``7c2431b``'s stage, 19:51 to 20:13) is the one recorded here.
+- A dry run (``make -n``) of the new sign-off steps ran their recursive
+  make lines and marked every step passed in ``build/checks``. Those marks
+  and their timeline lines were removed by hand, and the steps run again.

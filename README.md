@@ -13,22 +13,32 @@ four SRAM macros.
 
 ![Run 12 top with its four partitions, from the merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_12.png)
 
-**Status.** Run 12 is the release pair: one `make signoff` from a clean
-clone of main (commit `3d8e754`, 05:49 to 09:27 UTC, 3 h 37 min at the
-Makefile's eight threads) built both levels from an empty build folder, and
-`signoff run` printed SIGNOFF PASS for the partition `beam_part` and for
-the top `lambro_dbf`, with every own check inside `make signoff` passing
-(flat timing, flat clocks, crossing skew, hold buffers, scan shift,
-four-state, input latency, each reset alone, partition utilization and
-the strict antenna deck). Both levels were then run again with the release
-bars (`make release`, `signoff run --release`) and printed SIGNOFF PASS,
-and `make handoff` built and read back every view from the pair: this is
-release 1.1 (below). `signoff/pending` is empty. Run 12 built the sources
-of run 11 (a diode beside each gate that a level's input drives) again on
-a new machine, after run 11's build folder was lost with the old one
-before its top's release run ended; both levels' record figures came out
-the same as run 11's (`runs/signoff.csv` unchanged). The timelines and
-figures are in `runs/11-input-diodes.rst` and `runs/12-rebuild.rst`.
+**Status.** Release 1.1 (run 12's pair, below) is signed off and handed
+over. Run 13 built it again with one `make signoff` from an empty build
+folder of a clean clone of its sources (commit `685c550`, 114 minutes at
+the Makefile's eight threads): SIGNOFF PASS for `beam_part` and
+`lambro_dbf`, `runs/signoff.csv` written back unchanged, and every own
+check passing.
+
+ECO 1 puts the count of abandoned dwells into status bits 23:20
+(`doc/interface.rst`, section Output records). It is made as a functional
+ECO on release 1.1's routed top, not by a rebuild. The patches in `eco/`
+are applied to a copy of the sources, the patched RTL is synthesized, and
+`flow/functional_eco.py` copies the cones of the 12 new and 4 changed
+registers into `build/lambro_dbf/6_final.odb`, places the new cells beside
+their logic with every released cell held in place, hangs the new
+registers on existing clock leaves, stitches them into the clk_qtr scan
+chain and routes what changed. The flow's own repair and final stages then
+finish it. Its configuration `lambro_dbf_eco` includes the top's locked
+limits unchanged, adds a `[frozen]` table against the released database
+and goals on the change's size. In run 13 it printed SIGNOFF PASS (31 checks,
+drc and lvs among them), and the own checks on the ECO'd pair passed
+(below). Release 1.2 is not made yet.
+Its remaining step is one `make signoff` from a clean checkout of main that
+builds release 1.1 and the ECO and runs every check, then `make release`,
+`make release-eco` and `make handoff-eco` on it. Run 13 built the ECO
+in the base run's build folder, by the same make steps, after fixing two
+faults of the ECO stage that its first builds showed (`runs/13-eco1.rst`).
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
@@ -94,6 +104,41 @@ Open:
   final stage to rename.
 - The strict antenna check names the kit's antenna deck in two places
   (`mk/antenna.mk` and `scripts/antenna_strict.py`).
+- ECO 1: release 1.2 waits for one clean `make signoff` of main with the
+  ECO steps, and its release run and hand-off.
+- ECO 1: hold repair of the new clk_qtr paths put a 0.9 ns delay cell
+  (`hold14334`) on the shared `rst_half_n` fan-out, which took the top's
+  worst setup from +0.980 to +0.690 ns. The delay belongs on the new
+  branch alone.
+- ECO 1: the changed registers are found by structure (those whose next
+  state reads a new register); a change without new registers would need
+  the module's equivalence to find them. Sign-off's equivalence check of
+  the final netlist against the patched RTL's synthesis is the proof.
+- ECO 1: the copied cones keep synthesis's 38 `sg13g2_buf_1` cells.
+
+## ECO 1 (run 13)
+
+Figures are from run 13's ECO build (the ECO stage of commit `7c2431b`),
+against release 1.1 as run 13 rebuilt it. Timing is sign-off's, in functional mode.
+
+| Item | Release 1.1 top | ECO 1 top |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`signoff/lambro_dbf_eco.toml`, record run) |
+| Setup, slow | +0.980 ns | +0.690 ns (`rst_half_n` to `ser_coef_write`) |
+| Hold, fast | +0.084 ns (both modes) | +0.084 ns (both modes) |
+| Cells (macros and filler aside) | 15,098 | 15,238 |
+| Cell area | 265,280 um2 | 267,183 um2 |
+| `[frozen]` | | ports, pins, pin order, outline, placement and clock tree kept; 14 removed cells and 12 new clock sinks named under `except` |
+| `cells_added`, goal at most 240 | | 152 |
+| `cells_moved`, goal 0 | | 0 (and `cells_resized` 0) |
+| `nets_rerouted`, goal at most 480 | | 324 |
+| Scan chain 2 (clk_qtr) | 381 flops | 393 flops; `make scan-shift-eco` passes |
+
+The ECO adds 12 registers (the count and its two snapshot copies), 106
+gates, a tie cell and a diode, and removes the 12 gates and 2 wire buffers
+of the old cones of `out_data[23:20]`; repair adds 15 hold delay cells, 19 buffers and a diode.
+The block has no spare cells, so a change after masks would need a
+base-layer respin.
 
 ## Release 1.1
 
@@ -123,6 +168,9 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make final-lambro_dbf` | top level to GDS around the partition's views |
 | `make signoff` | both levels to GDS, both `signoff run`s (with `--record`) and every own check, two steps at a time; each step passes once for the content of its inputs, so a second call on the same build folder resumes; logs and `timeline.txt` in `build/checks/` |
 | `make release` | both levels' `signoff run --release` side by side (`build/signoff-release/`), after the figures of `make signoff` are committed in `runs/signoff.csv` |
+| `make eco-src`, `make eco-final` | ECO 1: the patched copy of the sources in `build/eco/src`, then the ECO on the released top and the flow's repair and final stages in `build/eco/lambro_dbf/`; `make signoff` runs both and the ECO's sign-off and own checks (`*-eco` steps) after release 1.1's |
+| `make release-eco` | `signoff run --release` of the ECO's configuration |
+| `make handoff-eco` | the ECO'd top's views beside the partition's into `build/handoff-eco/`, read back, and compared with release 1.1's views of `make handoff` (partition views by checksum, top LEF pin by pin) |
 | `make handoff` | views for chip integration from the signed-off pair into `build/handoff/`, read back and checked (`doc/integration.rst`) |
 | `make crossing-skew`, `make hold-buffer-report` | the two hand-off reports, written to `runs/reports/RUN/` |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck (sign-off's closing notes) on the top's GDS, partitions merged; report in `runs/reports/RUN/` |
