@@ -41,6 +41,29 @@ Run                    What it covers
 ``change_in_dwell``    gate count and set written inside a dwell
 =====================  ==================================================================
 
+ECO 1 runs the same bench from the patched copy in ``build/eco/src``
+(``make eco-src``), whose cases come from the patched model, with one more
+run. In the released runs only ``config_in_pulse`` changes: its one
+abandon now shows in bits 23:20 of one status word.
+
+=====================  ==================================================================
+Run                    What it covers
+=====================  ==================================================================
+``abandoned_dwells``   status bits 23:20: none abandoned (with other protocol errors, a
+                       dropped pulse and a first-pulse header inside a pulse), one, 15
+                       and 17 before one status word, a first-pulse header as a dwell's
+                       16th pulse, the earliest abandon after a status word is taken,
+                       a reset between an abandon and the status word, and an
+                       abandoning header with the last bit
+=====================  ==================================================================
+
+Five damaged copies of the patched RTL each fail this run: the count not
+cleared at the status word, not saturating, not cleared by reset, every
+protocol error counted as an abandon, and the live count read in place of
+the snapshot. The ECO's sign-off run gives 100% of lines and branches and
+catches 28 of 30 mutants and 20 of 20 in control logic; the two survivors
+are release 1.1's own, proved equivalent by ``make mutants-prove``.
+
 Other checks of our own:
 
 - ``tests/test_model.py`` holds the model to hand-computed examples.

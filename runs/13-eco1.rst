@@ -110,3 +110,27 @@ What failed
 - A dry run (``make -n``) of the new sign-off steps ran their recursive
   make lines and marked every step passed in ``build/checks``. Those marks
   and their timeline lines were removed by hand, and the steps run again.
+
+Own checks on the ECO'd pair
+----------------------------
+
+Each was run by its ``make`` target on run 13's ECO build and the ECO's
+sign-off run (``*-eco`` steps of ``make signoff``), with reports under
+``reports/13/eco/``.
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+Flat timing, four partitions    pass: func setup +0.256 ns (slow, release 1.1 +0.280),
+                                func hold +0.080 ns (fast), shift hold +0.080 ns (fast)
+Flat clocks                     pass: insertion at most 4.694, 4.504 and 4.507 ns
+                                (clk_main, clk_half, clk_qtr, slow), skew at most 0.401,
+                                0.496 and 0.422 ns; partition clock pins at most 0.050 ns
+                                apart (slow)
+Crossing skew                   pass: at most 0.389 ns (slow) and 0.227 ns (fast),
+                                release 1.1 0.434 and 0.246 ns
+Scan shift                      pass: 11 chains, chain 2 shifts 393 flops
+Four-state                      pass on the patched RTL
+Hold-buffer area                pass: top 3.66% (release 1.1 3.59%), block 2.42%
+Strict antenna deck             pass: no net over 200
+==============================  ==========================================================

@@ -219,3 +219,23 @@ standard-cell area in um2.
      - 0
      - pass (2,035 s)
      - 265,280
+   * - `13 <13-eco1.rst>`_
+     - ``685c550``
+     - both
+     - release 1.1 rebuilt by one ``make signoff`` of a clean clone (114 min): SIGNOFF PASS at both levels, ``runs/signoff.csv`` unchanged
+     - as run 12
+     - 0
+     - as run 12
+     - 0
+     - pass
+     - as run 12
+   * - `13 <13-eco1.rst>`_
+     - ``7c2431b`` (ECO stage)
+     - ``lambro_dbf_eco``
+     - ECO 1 on release 1.1's routed top, repair and final stages, full sign-off run: SIGNOFF PASS (31 checks); own checks on the ECO'd pair pass
+     - +0.690 in sign-off; +0.256 flat
+     - 0
+     - +0.084 (both modes) in sign-off, fast; +0.080 flat
+     - 0
+     - pass (1,314 s)
+     - 267,183

@@ -33,12 +33,15 @@ finish it. Its configuration `lambro_dbf_eco` includes the top's locked
 limits unchanged, adds a `[frozen]` table against the released database
 and goals on the change's size. In run 13 it printed SIGNOFF PASS (31 checks,
 drc and lvs among them), and the own checks on the ECO'd pair passed
-(below). Release 1.2 is not made yet.
-Its remaining step is one `make signoff` from a clean checkout of main that
-builds release 1.1 and the ECO and runs every check, then `make release`,
-`make release-eco` and `make handoff-eco` on it. Run 13 built the ECO
-in the base run's build folder, by the same make steps, after fixing two
-faults of the ECO stage that its first builds showed (`runs/13-eco1.rst`).
+(below). Its release run (`make release-eco`) printed SIGNOFF PASS, and
+`make handoff-eco` built and read back the ECO'd top's views beside the
+partition's, which equal release 1.1's by checksum, with every top LEF pin
+unchanged. This is release 1.2 as built in run 13. One step of the
+release is still to be run: run 13 built the ECO in the base run's build
+folder by the same make steps, after fixing two faults of the ECO stage
+that its first builds showed (`runs/13-eco1.rst`), so no single `make
+signoff` from a clean checkout of main has yet built release 1.1 and the
+ECO and run every check in one go.
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
@@ -129,6 +132,9 @@ against release 1.1 as run 13 rebuilt it. Timing is sign-off's, in functional mo
 | Cells (macros and filler aside) | 15,098 | 15,238 |
 | Cell area | 265,280 um2 | 267,183 um2 |
 | `[frozen]` | | ports, pins, pin order, outline, placement and clock tree kept; 14 removed cells and 12 new clock sinks named under `except` |
+| Release run | SIGNOFF PASS (run 12) | SIGNOFF PASS, 32 checks (`make release-eco`) |
+| Hand-off | `make handoff`, 31 files | `make handoff-eco`, 31 files, manifest names ECO 1; 16 partition views equal release 1.1's, 148 top LEF pins unchanged |
+| Flat timing and clocks | setup +0.280 ns, hold +0.078 ns | setup +0.256 ns, hold +0.080 ns; insertion at most 4.694 ns, skew at most 0.496 ns, crossings 0.389 ns |
 | `cells_added`, goal at most 240 | | 152 |
 | `cells_moved`, goal 0 | | 0 (and `cells_resized` 0) |
 | `nets_rerouted`, goal at most 480 | | 324 |
