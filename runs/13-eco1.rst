@@ -134,3 +134,43 @@ Four-state                      pass on the patched RTL
 Hold-buffer area                pass: top 3.66% (release 1.1 3.59%), block 2.42%
 Strict antenna deck             pass: no net over 200
 ==============================  ==========================================================
+
+Release run and hand-off
+------------------------
+
+``make release-eco`` ran the ECO's configuration with the release bars
+after its record figures were committed: SIGNOFF PASS with 32 checks
+(``reports/13/eco/lambro_dbf_eco_release.txt``). ``make handoff-eco``
+built the ECO'd top's views beside the partition's (31 files; the manifest
+names ECO 1) and read them back, and its comparison with release 1.1's
+views of ``make handoff`` found the 16 partition files equal by checksum
+and the 148 pins of the top's LEF unchanged. ``make
+handoff-eco-compare-bad`` showed the comparison failing on a changed
+partition checksum and a moved top pin. The manifest's commit carries
+``-dirty``, since the run's reports were not yet committed when it ran.
+
+Timeline
+--------
+
+Times are UTC on 2026-12-22.
+
+==============================  ======  ==========================================
+Step                            Start   Minutes
+==============================  ======  ==========================================
+Release 1.1, ``make signoff``   16:06   114 (clean clone of ``685c550``)
+First ECO build (six threads)   17:40   39 (27 nets open at sign-off)
+Second ECO build                18:32   28 (names without escapes)
+Third ECO build (recorded)      19:51   22 (ECO stage 3.5, repair 17, final 1)
+ECO sign-off, record run        20:13   about 25 (SIGNOFF PASS; drc 1,314 s)
+Own checks on the ECO'd pair    20:15   34 (strict antenna deck 15 of it)
+Flat checks                     20:39   11
+ECO release run                 20:39   about 15 (SIGNOFF PASS)
+``make handoff-eco``            20:49   5
+==============================  ======  ==========================================
+
+Not done in this run: one ``make signoff`` from a clean checkout of main
+that builds release 1.1 and the ECO and runs every step in one go (the
+steps of ``mk/signoff_eco.mk`` were run one by one on this build folder).
+CI (``.ci/run`` on a fresh clone of ``20ef26d`` with an empty HOME)
+passed in 12 minutes, with the ECO's bench, coverage, mutants, model
+checks and four-state run added to it.
