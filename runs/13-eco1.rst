@@ -162,8 +162,8 @@ First ECO build (six threads)   17:40   39 (27 nets open at sign-off)
 Second ECO build                18:32   28 (names without escapes)
 Third ECO build (recorded)      19:51   22 (ECO stage 3.5, repair 17, final 1)
 ECO sign-off, record run        20:13   about 25 (SIGNOFF PASS; drc 1,314 s)
-Own checks on the ECO'd pair    20:15   34 (strict antenna deck 15 of it)
-Flat checks                     20:39   11
+Own checks on the ECO'd pair    20:15   20 (strict antenna deck 15 of it)
+Flat checks                     20:39   9
 ECO release run                 20:39   about 15 (SIGNOFF PASS)
 ``make handoff-eco``            20:49   5
 ==============================  ======  ==========================================
