@@ -57,7 +57,7 @@ Registers added                    ``u_deframer/abandon_count[3:0]``,
                                    ``u_deframer/snapshot0[52:49]`` and ``snapshot1[52:49]``
 Registers changed                  ``out_data[23:20]`` (new cones)
 Cells added by the ECO stage       119: 12 scan flops, 106 gates (38 of them
-                                   ``sg13g2_buf_1``), a tie cell and one input diode
+                                   ``sg13g2_buf_1``, one a tie cell) and one input diode
 Cells removed                      14: the 12 gates of the old cones of ``out_data[23:20]``
                                    and two wire buffers that fed only them
 Cells added by repair              35: 15 hold delay cells (``sg13g2_dlygate4sd3_1``), 19

@@ -141,7 +141,7 @@ against release 1.1 as run 13 rebuilt it. Timing is sign-off's, in functional mo
 | Scan chain 2 (clk_qtr) | 381 flops | 393 flops; `make scan-shift-eco` passes |
 
 The ECO adds 12 registers (the count and its two snapshot copies), 106
-gates, a tie cell and a diode, and removes the 12 gates and 2 wire buffers
+gates (a tie cell among them) and a diode, and removes the 12 gates and 2 wire buffers
 of the old cones of `out_data[23:20]`; repair adds 15 hold delay cells, 19 buffers and a diode.
 The block has no spare cells, so a change after masks would need a
 base-layer respin.
