@@ -11,7 +11,7 @@ import shutil
 import odb
 
 import scan
-from session import DIODE, Clock, block, plain_name, protect_inputs, setting, start, tcl, to_um
+from session import DIODE, Clock, block, plain_name, protect_inputs, setting, start, tcl
 
 PREFIX = "eco1_"
 # Liberty's fanout limit binds clock, scan enable and tie nets too
@@ -407,10 +407,6 @@ def main():
                 touched.add(iterm.getNet().getName())
     for name in changed:
         touched.add(existing(name).findITerm("D").getNet().getName())
-    for entry in stitched:
-        touched.add(block().findInst(entry["before"]).findITerm("SCD").getNet().getName()
-                    if block().findInst(entry["before"]) else "")
-    touched.discard("")
     for name in touched:
         net = block().findNet(name)
         if net is not None and net.getWire() is not None:

@@ -48,6 +48,7 @@ eco-final: eco-patch
 	+@$(ECO_FLOW) -o $(ECO_OUT)/5_2_route.odb final
 
 # Steps of make signoff for the ECO, in mk/signoff_eco.mk
+ECO_CONFIGS := lambro_dbf_eco
 ECO_JUDGED := designs/lambro_dbf_eco.json signoff/lambro_dbf_eco.toml
 ECO_STEPS := eco-build signoff-lambro_dbf_eco flat-timing-eco clock-skew-flat-eco crossing-skew-eco scan-shift-eco \
     fourstate-eco hold-buffer-area-eco hold-buffer-report-eco antenna-strict-eco

@@ -43,8 +43,10 @@ signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(CHECKS)/$(step).ok)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_beam_part ?= 6
 SIGNOFF_JOBS_lambro_dbf ?= 8
+SIGNOFF_JOBS_lambro_dbf_eco ?= 8
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+# Each level's configuration, and the ECO's (mk/eco.mk)
+$(addprefix signoff-,$(LEVELS) $(ECO_CONFIGS)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.printed.log
 	@tail -n 1 build/signoff/$*.printed.log | grep -q "^SIGNOFF PASS" || { echo "$@: no SIGNOFF PASS"; exit 1; }
@@ -59,7 +61,7 @@ RELEASE_RUN := build/signoff-release
 release:
 	+@$(MAKE) --no-print-directory -k -j 2 $(addprefix release-,$(LEVELS))
 
-$(addprefix release-,$(LEVELS)): release-%:
+$(addprefix release-,$(LEVELS) $(ECO_CONFIGS)): release-%:
 	@mkdir -p $(RELEASE_RUN)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --release --out $(RELEASE_RUN)/$* | tee $(RELEASE_RUN)/$*.printed.log
 	@tail -n 1 $(RELEASE_RUN)/$*.printed.log | grep -q "^SIGNOFF PASS" || { echo "$@: no SIGNOFF PASS"; exit 1; }

@@ -4,20 +4,11 @@ ECO_RUN := build/signoff/lambro_dbf_eco
 ECO_CHECKS := $(CHECKS)/eco
 ECO_REPORT_DIR = $(REPORT_DIR)/eco
 
-.PHONY: eco-build signoff-lambro_dbf_eco release-eco $(ECO_STEPS)
+.PHONY: eco-build release-eco $(ECO_STEPS)
 eco-build: eco-final
 
-signoff-lambro_dbf_eco:
-	@mkdir -p build/signoff
-	signoff run signoff/lambro_dbf_eco.toml -j $(SIGNOFF_JOBS_lambro_dbf) $(SIGNOFF_FLAGS) --out $(ECO_RUN) \
-	    | tee $(ECO_RUN).printed.log
-	@tail -n 1 $(ECO_RUN).printed.log | grep -q "^SIGNOFF PASS" || { echo "$@: no SIGNOFF PASS"; exit 1; }
-
-release-eco:
-	@mkdir -p $(RELEASE_RUN)
-	signoff run signoff/lambro_dbf_eco.toml -j $(SIGNOFF_JOBS_lambro_dbf) --release --out $(RELEASE_RUN)/lambro_dbf_eco \
-	    | tee $(RELEASE_RUN)/lambro_dbf_eco.printed.log
-	@tail -n 1 $(RELEASE_RUN)/lambro_dbf_eco.printed.log | grep -q "^SIGNOFF PASS" || { echo "$@: no SIGNOFF PASS"; exit 1; }
+# Its sign-off and release runs are the levels' rules of mk/signoff.mk
+release-eco: release-lambro_dbf_eco
 
 # The released checks, pointed at the ECO's top
 ECO_ON = TOP_RUN=$(ECO_RUN) CHECKS=$(ECO_CHECKS) REPORT_DIR=$(ECO_REPORT_DIR) REPORT_WORK=build/reports/eco
@@ -47,8 +38,7 @@ antenna-strict-eco:
 	    antenna-strict
 
 ECO_SOURCES := $(ECO_COPIED) $(ECO_PATCHES) designs/lambro_dbf_eco.json
-STEP_INPUTS_eco-build := build/lambro_dbf/6_final.sha $(ECO_SOURCES) flow/functional_eco.py flow/eco1.mk \
-    $(wildcard flow/*.py flow/*.tcl flow/*.mk)
+STEP_INPUTS_eco-build := build/lambro_dbf/6_final.sha $(ECO_SOURCES) $(wildcard flow/*.py flow/*.tcl flow/*.mk)
 STEP_INPUTS_signoff-lambro_dbf_eco := $(JUDGED) $(ECO_JUDGED) $(ECO_SOURCES) build/beam_part/6_final.sha \
     build/beam_part/views.sha $(ECO_OUT)/6_final.sha
 ECO_CHECK_INPUTS := $(CHECKS)/signoff-beam_part.sha $(CHECKS)/signoff-lambro_dbf_eco.sha
