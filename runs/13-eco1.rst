@@ -174,3 +174,9 @@ steps of ``mk/signoff_eco.mk`` were run one by one on this build folder).
 CI (``.ci/run`` on a fresh clone of ``20ef26d`` with an empty HOME)
 passed in 12 minutes, with the ECO's bench, coverage, mutants, model
 checks and four-state run added to it.
+
+After the run, commit ``751060a`` removed a dead lookup and an unused
+import from ``flow/functional_eco.py`` and let the levels' sign-off and
+release rules serve the ECO's configuration. The ECO stage run again on
+release 1.1's top gave the same cells, placement and wiring on every net;
+the repair, final and sign-off steps were not run again on it.
