@@ -11,8 +11,9 @@ the ports do is specified in *Lambro-DBF interface*, and the internal
 design and budgets in *Lambro-DBF plan*. This note gives what the chip
 needs on top of those.
 
-Figures are those of the release pair, run 12, whose record gives the
-reports they come from.
+Figures are those of release 1.1's pair, run 12, whose record gives the
+reports they come from. Release 1.2 is release 1.1 with ECO 1 on its
+top; section `ECO 1`_ gives what changes, with run 14's figures.
 
 Outline and pins
 ----------------
@@ -385,6 +386,29 @@ both (partition views by checksum, the top's LEF pin by pin). The chip
 takes the ECO'd top's GDS, netlists, SPEF and resolved SDC from
 ``build/handoff-eco/``, whose manifest names the ECO.
 
+Release 1.2's top, as run 14 built it, differs from release 1.1's in
+these figures (sign-off's, and the own checks' flat figures across both
+levels):
+
+==============================  ===================  ====================
+Figure                          Release 1.1          Release 1.2
+==============================  ===================  ====================
+Top setup, func, slow           +0.980 ns            +0.690 ns
+Top hold, fast, both modes      +0.084 ns            +0.084 ns
+Flat setup, func, slow          +0.280 ns            +0.256 ns
+Flat hold, func, fast           +0.078 ns            +0.080 ns
+Insertion, slow, at most        4.730 ns             4.694 ns
+Skew, slow, at most             0.495 ns             0.496 ns
+Crossing registers, slow/fast   0.434 / 0.246 ns     0.389 / 0.227 ns
+Static IR drop, top             0.107%               0.107%
+Power, workload, typical        90.53 mW             90.54 mW
+==============================  ===================  ====================
+
+Release 1.2's flat hold worst is +0.080 ns at
+``u_beam0/u_correct/u_store/u_macro/A_DIN[55]`` (func and shift, fast),
+and its flat setup worst runs from ``rst_half_n`` into ``u_beam0``
+through one of the ECO's hold delay cells (run 14's record).
+
 A face still on release 1.1 reads zero in bits 23:20 and counts an
 abandoned dwell only as a protocol error, so it reads the same as an ECO 1
 face that saw one stray end beat. The moment processor must therefore know
@@ -403,8 +427,9 @@ Open
 - One SDC per mode for all corners is not delivered, since OpenSTA times
   the generated clocks wrongly with several corners in one session.
 - Flat functional hold at the fast corner is +0.078 ns on
-  ``u_beam2/u_weights/u_store/write_data[18]``, the block's worst hold
-  slack.
+  ``u_beam2/u_weights/u_store/write_data[18]`` in release 1.1 and
+  +0.080 ns on ``u_beam0/u_correct/u_store/u_macro/A_DIN[55]`` in
+  release 1.2, the block's worst hold slack.
 - The static IR figures leave out the chip's grid, and no chip-level run
   has yet placed the abstract or routed to its pins.
 - The flow's stages and sign-off read the same standard-cell Liberty

@@ -239,3 +239,13 @@ standard-cell area in um2.
      - 0
      - pass (1,314 s)
      - 267,183
+   * - `14 <14-release-1.2.rst>`_
+     - ``6509df7``
+     - all three
+     - release 1.2: one ``make signoff`` of a clean clone (149 min) builds release 1.1's pair and ECO 1 on its top; SIGNOFF PASS for ``beam_part``, ``lambro_dbf`` and ``lambro_dbf_eco``, ``runs/signoff.csv`` unchanged, every own check passing on both pairs
+     - +0.690 in sign-off (ECO'd top); +0.256 flat
+     - 0
+     - +0.084 (both modes) in sign-off, fast; +0.080 flat
+     - 0
+     - pass
+     - 267,183 (ECO'd top)

@@ -11,90 +11,118 @@ lag-1 product of H) over a dwell to the moment processor. The top level
 generation, and four copies of one hardened partition `beam_part`, each with
 four SRAM macros.
 
-![Run 12 top with its four partitions, from the merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_12.png)
+![Release 1.2's top with its four partitions, from run 14's merged GDS (scripts/top_picture.py)](runs/img/lambro_dbf_14_eco.png)
 
-**Status.** Release 1.1 (run 12's pair, below) is signed off and handed
-over. Run 13 built it again with one `make signoff` from an empty build
-folder of a clean clone of its sources (commit `685c550`, 114 minutes at
-the Makefile's eight threads): SIGNOFF PASS for `beam_part` and
-`lambro_dbf`, `runs/signoff.csv` written back unchanged, and every own
-check passing.
+**Status.** Release 1.2 is signed off: release 1.1's partition and
+release 1.1's top with ECO 1, which puts the count of abandoned dwells
+into status bits 23:20 (`doc/interface.rst`, section Output records).
+Run 14 built it from committed files with one `make signoff`, from an
+empty build folder of a clean clone of main at commit `6509df7` (149
+minutes at the Makefile's eight threads, status 0). That one command
+built release 1.1's pair and signed it off, built the ECO on that top
+and signed it off, and ran every own check on both pairs. SIGNOFF PASS
+for `beam_part`, `lambro_dbf` and `lambro_dbf_eco`, with
+`runs/signoff.csv` written back unchanged. With the run's reports committed
+(`13ea7e7`), `make release` and `make release-eco` printed SIGNOFF PASS
+for all three configurations, and `make handoff` and `make handoff-eco`
+built and read back the views of both releases.
 
-ECO 1 puts the count of abandoned dwells into status bits 23:20
-(`doc/interface.rst`, section Output records). It is made as a functional
-ECO on release 1.1's routed top, not by a rebuild. The patches in `eco/`
-are applied to a copy of the sources, the patched RTL is synthesized, and
-`flow/functional_eco.py` copies the cones of the 12 new and 4 changed
-registers into `build/lambro_dbf/6_final.odb`, places the new cells beside
-their logic with every released cell held in place, hangs the new
-registers on existing clock leaves, stitches them into the clk_qtr scan
-chain and routes what changed. The flow's own repair and final stages then
-finish it. Its configuration `lambro_dbf_eco` includes the top's locked
-limits unchanged, adds a `[frozen]` table against the released database
-and goals on the change's size. In run 13 it printed SIGNOFF PASS (31 checks,
-drc and lvs among them), and the own checks on the ECO'd pair passed
-(below). Its release run (`make release-eco`) printed SIGNOFF PASS, and
-`make handoff-eco` built and read back the ECO'd top's views beside the
-partition's, which equal release 1.1's by checksum, with every top LEF pin
-unchanged. This is release 1.2 as built in run 13. One step of the
-release is still to be run: run 13 built the ECO in the base run's build
-folder by the same make steps, after fixing two faults of the ECO stage
-that its first builds showed (`runs/13-eco1.rst`), so no single `make
-signoff` from a clean checkout of main has yet built release 1.1 and the
-ECO and run every check in one go.
+ECO 1 is made on release 1.1's routed top, not by a rebuild. The patches
+in `eco/` are applied to a copy of the sources, and the patched RTL is
+synthesized. `flow/functional_eco.py` then works on
+`build/lambro_dbf/6_final.odb`:
+
+- it copies the cones of the 12 new and 4 changed registers into the
+  database;
+- it places the new cells beside their logic, with every released cell
+  held in place;
+- it hangs the new registers on existing clock leaves and stitches them
+  into the clk_qtr scan chain;
+- it routes what changed.
+
+The flow's own repair and final stages then finish it. Its configuration,
+`lambro_dbf_eco`, includes the top's locked limits unchanged. It adds a
+`[frozen]` table against the released database and goals on the change's
+size. The partition is not touched. Its views in the hand-off equal
+release 1.1's by checksum, and every pin of the top's LEF is unchanged.
+The block has no spare cells, so a change after masks would need a
+base-layer respin.
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
 `doc/plan.rst` (RTL freeze and outline): die 3,948.96 x 2,131.92 um
 (8,418,867 um2, 1.85:1), four partitions of 963.36 x 1,893.78 um in a row
-on the north edge, 25 um apart. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test; the one change
-since (each reset alone at the partition's pins) is listed there. Runs are
-listed in `runs/runs.rst`.
+on the north edge, 25 um apart. After the freeze, an RTL change needs a
+reason from a report, a review finding or a failing test. The changes
+since are listed in the plan's table: each reset alone at the
+partition's pins, and ECO 1. Runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
-Every figure is from run 12, the release pair, built at commit `3d8e754`
-(flow of `41f4608`) from one `make signoff`; sign-off figures are those of
-its record runs (`runs/signoff.csv`), flat figures those of its own checks
-(`runs/reports/12/`).
+Every figure is from run 14, release 1.2, built at commit `6509df7` by
+one `make signoff`. Sign-off figures are those of its record runs
+(`runs/signoff.csv`, `runs/reports/14/*_signoff.txt`). Flat figures are
+those of its own checks on the ECO'd pair (`runs/reports/14/eco/`). The
+top's rows are the ECO'd top's.
 
-| Target | Limit | Run 12 |
+| Target | Limit | Release 1.2 (run 14) |
 |---|---|---|
-| Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, sign-off at both levels) |
-| Input beat to beam accumulator | at most 10 half cycles | 7.5 (`make input-latency`, Icarus and yosys forms) |
-| Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1); goal `die_area_um2` met at both levels |
+| Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, sign-off of all three configurations) |
+| Input beat to beam accumulator | at most 10 half cycles | 7.5 (`make input-latency`, Icarus and yosys forms, on release 1.1's RTL; ECO 1 changes only the status path) |
+| Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1); goal `die_area_um2` met at both levels; `[frozen]` outline, ports, pins and pin order unchanged by the ECO |
 | Partition utilization | 54 to 58% final | 57.42% |
 | Setup and hold, partition | met at every corner, both modes | setup +0.176 ns (func, slow), hold +0.054 ns (shift, fast) and +0.080 ns (func, fast) |
-| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.980 ns (func, slow), hold +0.084 ns (fast, both modes) |
+| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.690 ns (func, slow), hold +0.084 ns (fast, both modes) |
 | Electrical limits | none over | none over at either level (19 of 19 items each); worst SRAM output 61.75 fF against 64 |
-| Flat timing across levels | met at every corner, both modes | func setup +0.280 ns (slow), func hold +0.078 ns (fast), shift hold +0.078 ns (fast) |
-| Insertion delay | at most 5.1 ns per functional clock | flat 4.730, 4.501, 4.474 ns (clk_main, clk_half, clk_qtr), slow |
-| Skew | at most 0.8 ns, crossings included | flat 0.437, 0.495, 0.389 ns; crossing registers at most 0.434 ns (slow) and 0.246 ns (fast) |
-| Partition clock pins | at most 0.15 ns apart | 0.095 ns (flat, slow) |
-| Hold buffers | under 10% of cell area | partition 2.28%, top 3.59%, block 2.41% |
+| Flat timing across levels | met at every corner, both modes | func setup +0.256 ns (slow), func hold +0.080 ns (fast), shift hold +0.080 ns (fast) |
+| Insertion delay | at most 5.1 ns per functional clock | flat 4.694, 4.504, 4.507 ns (clk_main, clk_half, clk_qtr), slow |
+| Skew | at most 0.8 ns, crossings included | flat 0.401, 0.496, 0.422 ns; crossing registers at most 0.389 ns (slow) and 0.227 ns (fast) |
+| Partition clock pins | at most 0.15 ns apart | 0.050 ns (flat, slow) |
+| Hold buffers | under 10% of cell area | partition 2.28%, top 3.66%, block 2.42% |
 | Static IR drop | 1.5% per level | partition 0.074%, top 0.107% |
 | DRC, LVS | clean | clean at both levels (sign-off) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (top: 515 lines, 220 branches of the patched RTL) |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 26/30 and 18/20, top 28/30 and 20/20; survivors of earlier draws proved equivalent (`make mutants-prove`) |
 | Partition cells | planned 18,000 | 40,503 placed (macros and filler aside), LANES = 1 |
-| Strict antenna deck (own check) | ratio at most 200, 220 may stand | no net over 200 (`make antenna-strict` on the merged top GDS) |
+| Strict antenna deck (own check) | ratio at most 200, 220 may stand | no net over 200 (`make antenna-strict-eco` on the merged top GDS) |
 
-The partition is larger than planned at any lane count, and one lane (eight
+The partition is larger than planned at any lane count. One lane (eight
 beams per chip) was chosen as the nearest (run 01).
 
-Closed in runs 11 and 12:
+Release 1.1's top, which run 14 also built and signed off as the ECO's
+start, had setup +0.980 ns and flat setup +0.280 ns. The ECO cost 0.29
+ns of the top's setup (open items below).
 
-- Strict antenna deck: run 10's net at 221.5 (`u_beam1`'s `scan_in[1]`,
-  Ant.b Metal4) is gone. Routing and every ECO repair round now place a
-  diode beside each gate that a level's input drives, unless one on the
-  net already stands within 10 um, and the ECO's port buffers take the
-  diodes beside the gates they move (commit `41f4608`).
-- `make signoff` rebuilt the same pair from committed files on a new
-  machine, with the same record figures at both levels.
+Closed in run 14:
+
+- One `make signoff` from a clean checkout of main builds release 1.1's
+  pair, signs it off, builds ECO 1 on its top, signs that off and runs
+  every own check on both pairs. In run 14 it ended with status 0, and
+  the final netlists of the partition, release 1.1's top and the ECO'd
+  top equal run 13's by checksum.
 
 Open:
 
+- ECO 1: hold repair of the new clk_qtr paths put a 0.9 ns delay cell
+  (`hold14334`) on the shared `rst_half_n` fan-out. That took the top's
+  worst setup from +0.980 to +0.690 ns, and flat setup from +0.280 to
+  +0.256 ns (`rst_half_n` into `u_beam0`). The delay belongs on the new
+  branch alone.
+- ECO 1: the ECO's routing rewired 121 existing nets, 12 of them clock
+  nets, among them the clk_main trunk `clknet_0_clk_main_gated`.
+  `[frozen]` clock_tree keeps the tree's cells and connections, not its
+  wires. The partitions' clk_main pins now see their clock 0.036 to
+  0.040 ns earlier (flat clocks, slow; still within every limit).
+- ECO 1: the changed registers are found by structure (those whose next
+  state reads a new register); a change without new registers would need
+  the module's equivalence to find them. Sign-off's equivalence check of
+  the final netlist against the patched RTL's synthesis is the proof.
+- ECO 1: the copied cones keep synthesis's 38 `sg13g2_buf_1` cells.
+- ECO 1: `flow/functional_eco.py` keeps its own copies of helpers that
+  the released flow also has (antenna nets, protection of the
+  partitions' edges, a detailed route call without `flow/eco.py`'s
+  DRT-1231 handling). Sharing them would edit stamped inputs of release
+  1.1's stages and rebuild the base.
 - The ECO's closing `repair_design` works from the placement estimate and
   is judged only by the next round's extraction; in run 12 (as in run 11)
   it left the partition's first round at -0.395 ns after hold repair, which
@@ -107,24 +135,25 @@ Open:
   final stage to rename.
 - The strict antenna check names the kit's antenna deck in two places
   (`mk/antenna.mk` and `scripts/antenna_strict.py`).
-- ECO 1: release 1.2 waits for one clean `make signoff` of main with the
-  ECO steps, and its release run and hand-off.
-- ECO 1: hold repair of the new clk_qtr paths put a 0.9 ns delay cell
-  (`hold14334`) on the shared `rst_half_n` fan-out, which took the top's
-  worst setup from +0.980 to +0.690 ns. The delay belongs on the new
-  branch alone.
-- ECO 1: the changed registers are found by structure (those whose next
-  state reads a new register); a change without new registers would need
-  the module's equivalence to find them. Sign-off's equivalence check of
-  the final netlist against the patched RTL's synthesis is the proof.
-- ECO 1: the copied cones keep synthesis's 38 `sg13g2_buf_1` cells.
 
-## ECO 1 (run 13)
+## Release 1.2
 
-Figures are from run 13's ECO build (the ECO stage of commit `7c2431b`),
-against release 1.1 as run 13 rebuilt it. Timing is sign-off's, in functional mode.
+| Item | Value |
+|---|---|
+| Version | 1.2: release 1.1's partition, and release 1.1's top with ECO 1 |
+| Build | run 14, one `make signoff` of a clean clone at commit `6509df7`; record `runs/14-release-1.2.rst` |
+| Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks), `lambro_dbf` (30) and `lambro_dbf_eco` (31), figures in `runs/signoff.csv` written back unchanged; release runs (`make release`, `make release-eco`) SIGNOFF PASS for all three (30, 31 and 32 checks), `runs/reports/14/*_release.txt` and `runs/reports/14/eco/` |
+| Hand-off | `make handoff-eco` on run 14's build at `13ea7e7`: release 1.2's views in `build/handoff-eco/` (31 files, the same set as release 1.1's, manifest naming ECO 1), read back in OpenROAD and KLayout; the 16 partition views equal release 1.1's (`make handoff`, same build) by checksum, and the 148 top LEF pins are unchanged |
+| Integration notes | `doc/integration.rst` (section ECO 1) |
+| Open | the items listed above; none is a sign-off item |
 
-| Item | Release 1.1 top | ECO 1 top |
+## ECO 1
+
+Figures are from run 14. ECO 1 was first built and signed off in run 13
+(`runs/13-eco1.rst`) with the same netlist. Timing is sign-off's, in
+functional mode.
+
+| Item | Release 1.1 top | ECO 1 top (release 1.2) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`signoff/lambro_dbf_eco.toml`, record run) |
 | Setup, slow | +0.980 ns | +0.690 ns (`rst_half_n` to `ser_coef_write`) |
@@ -132,8 +161,6 @@ against release 1.1 as run 13 rebuilt it. Timing is sign-off's, in functional mo
 | Cells (macros and filler aside) | 15,098 | 15,238 |
 | Cell area | 265,280 um2 | 267,183 um2 |
 | `[frozen]` | | ports, pins, pin order, outline, placement and clock tree kept; 14 removed cells and 12 new clock sinks named under `except` |
-| Release run | SIGNOFF PASS (run 12) | SIGNOFF PASS, 32 checks (`make release-eco`) |
-| Hand-off | `make handoff`, 31 files | `make handoff-eco`, 31 files, manifest names ECO 1; 16 partition views equal release 1.1's, 148 top LEF pins unchanged |
 | Flat timing and clocks | setup +0.280 ns, hold +0.078 ns | setup +0.256 ns, hold +0.080 ns; insertion at most 4.694 ns, skew at most 0.496 ns, crossings 0.389 ns |
 | `cells_added`, goal at most 240 | | 152 |
 | `cells_moved`, goal 0 | | 0 (and `cells_resized` 0) |
@@ -141,25 +168,24 @@ against release 1.1 as run 13 rebuilt it. Timing is sign-off's, in functional mo
 | Scan chain 2 (clk_qtr) | 381 flops | 393 flops; `make scan-shift-eco` passes |
 
 The ECO adds 12 registers (the count and its two snapshot copies), 106
-gates (a tie cell among them) and a diode, and removes the 12 gates and 2 wire buffers
-of the old cones of `out_data[23:20]`; repair adds 15 hold delay cells, 19 buffers and a diode.
-The block has no spare cells, so a change after masks would need a
-base-layer respin.
+gates (a tie cell among them) and a diode. It removes the 12 gates and 2
+wire buffers of the old cones of `out_data[23:20]`. Repair adds 15 hold
+delay cells, 19 buffers and a diode.
 
 ## Release 1.1
 
 | Item | Value |
 |---|---|
-| Version | 1.1 (1.0 was run 10's pair) |
-| Pair | run 12, built by one `make signoff` of a clean clone at commit `3d8e754`; record `runs/12-rebuild.rst` |
-| Sign-off | record runs SIGNOFF PASS at both levels (figures in `runs/signoff.csv`, as committed for run 11 in `d559b4b` and `8354baa` and written unchanged by run 12); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/12/*_release.txt` |
+| Version | 1.1 (1.0 was run 10's pair); the base of release 1.2 |
+| Pair | run 12, built by one `make signoff` of a clean clone at commit `3d8e754`; record `runs/12-rebuild.rst`; rebuilt with the same record figures in runs 13 and 14 |
+| Sign-off | record runs SIGNOFF PASS at both levels (figures in `runs/signoff.csv`, as committed for run 11 in `d559b4b` and `8354baa` and written unchanged by runs 12 to 14); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/12/*_release.txt` |
 | Hand-off | `make handoff` on run 12's pair (views made at `3d8e754`): merged top GDS and partition GDS, partition LEF and Liberty at slow, typical and fast, top LEF, logic and power netlists and SPEF of both levels at each corner, resolved SDC for `func` and `shift` per level and corner, the crossing-skew and hold-buffer reports (`runs/reports/12/`), `MANIFEST.txt` (31 files); read back in OpenROAD and KLayout, and the written SDC time the final netlists as the source constraints do |
-| Integration notes | `doc/integration.rst`, with run 12's figures |
-| Open | the items listed above; none is a sign-off item |
 
-The hand-off views are built, not committed: `make handoff` on a build
-folder of run 12's pair rebuilds them, and `make signoff` from a clean
-clone of the pair's commit rebuilds the pair.
+The hand-off views are built, not committed. `make handoff` and `make
+handoff-eco` on a build folder of `make signoff` rebuild them, and `make
+signoff` from a clean clone of release 1.2's commit rebuilds both
+releases.
+
 ## Using it
 
 The project needs the machine's installed tools: `signoff` (the sign-off
