@@ -25,8 +25,18 @@ CLOCK_DELAY_LIMIT = 40
 TRUNK_BUFFER = "sg13g2_buf_16"
 # Trunk buffers at most 600 um apart. At 200 um a buf_16 stage took 0.12 ns,
 # nearly all of it the buffer's own delay, and the farthest partition pin
-# was twelve stages (1.46 ns) from the root; at 600 um it is five (0.96 ns).
+# was twelve stages (1.46 ns) from the root; at 600 um it was five (1.09 ns
+# behind the root's gate in run 16's extracted top), and four with PIN_REACH.
 TRUNK_STEP = 600.0
+# A branch whose pins all lie within PIN_REACH um of its middle drives them
+# from the buffer there. In run 16's extracted top the last buffer before
+# each partition pin drove only the pin (21 fF) and 20 um of wire, and took
+# 0.15 ns; the buffer at the middle of each pair already drove both 494 um
+# runs to them. Without that buffer the placement estimate of run 16's
+# tree, with Metal3's wire values (which matched extraction within
+# 0.04 ns), had the pins 0.15 ns earlier, with a 0.16 ns edge at the slow
+# corner.
+PIN_REACH = 600.0
 TRUNK_DEPTH = 20.0
 TRUNK_SPACING = 8.0
 ALIGN_HEAD = "sg13g2_buf_4"
@@ -240,13 +250,21 @@ def pins_middle(pins, height):
     return (sum(to_um(pin.getBBox().xCenter()) for pin in pins) / len(pins), height)
 
 
+def pin_distance(point, pin):
+    box = pin.getBBox()
+    return abs(to_um(box.xCenter()) - point[0]) + abs(to_um(box.yCenter()) - point[1])
+
+
 def trunk_branch(net, point, pins, height, label, count=None):
     """Halves the pins at every level and runs to the middle of each half,
-    so that every pin is reached through the same length and buffers."""
+    so that every pin is reached through the same length and buffers. The
+    buffer at a middle drives its pins itself once all of them lie within
+    PIN_REACH."""
     middle = pins_middle(pins, height)
     net = trunk_run(net, point, middle, label, count)
-    if len(pins) == 1:
-        pins[0].connect(net)
+    if len(pins) == 1 or all(pin_distance(middle, pin) <= PIN_REACH for pin in pins):
+        for pin in pins:
+            pin.connect(net)
         return
     half = len(pins) // 2
     trunk_branch(net, middle, pins[:half], height, f"{label}_0")
@@ -282,6 +300,45 @@ def build_trunks(detached):
         trunk_branch(net, point, pins, height, label, stages)
         trunks[root] = start
     return trunks
+
+
+def trim_root_gates(roots):
+    """The builder treats the clock gates that drive the roots as the sinks
+    of the net above them and gives that net a tree of its own: at the top,
+    two levels of sg13g2_buf_16 for the three gates, which stand within
+    190 um of each other. A buffer below another tree buffer that drives
+    only such gates is taken out, and its gates hang on the buffer above
+    it. In run 16's extracted top that level took 0.10 ns of every path
+    to the partitions' pins (0.097 ns of buffer and 0.003 ns of wire), and
+    the gates' clock pins kept a 0.05 ns edge without it on the placement
+    estimate. Returns the names of the buffers taken out."""
+    gates = set()
+    for _, root in roots:
+        net = block().findNet(root)
+        drivers = [term for term in net.getITerms() if term.getIoType() == "OUTPUT"] if net else []
+        if drivers and is_clock_gate(drivers[0].getInst()):
+            gates.add(drivers[0].getInst().getName())
+    removed = []
+    for name in sorted(gates):
+        above = block().findInst(name).findITerm("CLK").getNet()
+        drivers = [term for term in above.getITerms() if term.getIoType() == "OUTPUT"]
+        if not drivers or not is_tree_cell(drivers[0].getInst()):
+            continue
+        buffer = drivers[0].getInst()
+        source = [term for term in buffer.getITerms() if term.getIoType() == "INPUT"][0].getNet()
+        upper = [term for term in source.getITerms() if term.getIoType() == "OUTPUT"]
+        loads = [term.getInst() for term in above.getITerms() if term.getIoType() == "INPUT"]
+        if not upper or not is_tree_cell(upper[0].getInst()):
+            continue
+        if any(load.getName() not in gates for load in loads):
+            continue
+        for term in [term for term in above.getITerms() if term.getIoType() == "INPUT"]:
+            term.disconnect()
+            term.connect(source)
+        removed.append(plain_name(buffer.getName()))
+        odb.dbInst_destroy(buffer)
+        odb.dbNet_destroy(above)
+    return removed
 
 
 def lift_gates(roots):
@@ -729,6 +786,7 @@ def main():
     trunk_buffers = sum(unbuffer_trunk(name) for name in taps)
     pin_taps(column, taps)
     hung = hang_macros(macros)
+    trimmed = trim_root_gates(roots)
     reached = reach_registers(roots)
     branches = lift_gates(roots)
     trunks = build_trunks(detached)
@@ -786,6 +844,7 @@ def main():
         "clock_taps": {name: sorted(by_band) for name, by_band in taps.items()},
         "centred_gates": gates,
         "trunk_buffers_removed": trunk_buffers,
+        "root_buffers_removed": trimmed,
         "latency_after_tree": latency_summary(os.path.join(reports, "latency_tree.txt")),
         "latency": latency_summary(os.path.join(reports, "latency.txt")),
     }

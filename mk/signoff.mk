@@ -15,13 +15,13 @@ FLAT_NETLIST ?= $(PART_RUN)/layout/final.v
 run_spef = $$(ls $(1)/parasitics/$(2)"_"*.spef 2>/dev/null || echo $(1)/parasitics/$(2).spef)
 part_spef = $(or $(FLAT_SPEF),$(call run_spef,$(PART_RUN),$(1)))
 
-SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat \
+SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat clock-skew-flat-beam_part \
     partition-utilization hold-buffer-area scan-shift fourstate input-latency reset-alone \
     crossing-skew hold-buffer-report antenna-strict clock-cells
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(LEVELS)) \
     flat-timing flat-timing-beam_part flat-timing-bad \
-    clock-skew-flat clock-skew-flat-beam_part clock-skew-flat-bad \
+    clock-skew-flat clock-skew-flat-beam_part clock-skew-flat-bad clock-skew-flat-partition-bad \
     partition-utilization partition-utilization-bad hold-buffer-area hold-buffer-area-bad
 
 # Both levels, their sign-off runs and every own check, two at a time: the
@@ -73,6 +73,7 @@ STEP_INPUTS_signoff-lambro_dbf := $(JUDGED) build/beam_part/6_final.sha build/be
 TOP_CHECK_INPUTS := $(CHECKS)/signoff-beam_part.sha $(CHECKS)/signoff-lambro_dbf.sha
 STEP_INPUTS_flat-timing := $(TOP_CHECK_INPUTS) $(wildcard scripts/flat_*.tcl)
 STEP_INPUTS_clock-skew-flat := $(STEP_INPUTS_flat-timing)
+STEP_INPUTS_clock-skew-flat-beam_part := $(CHECKS)/signoff-beam_part.sha $(wildcard scripts/flat_*.tcl)
 STEP_INPUTS_partition-utilization := build/beam_part/6_final.sha scripts/layout_figures.py
 STEP_INPUTS_hold-buffer-area := build/beam_part/6_final.sha build/lambro_dbf/6_final.sha scripts/layout_figures.py
 STEP_INPUTS_scan-shift := build/beam_part/6_final.sha build/lambro_dbf/6_final.sha scripts/scan_shift.py scripts/kit_models.py \
@@ -91,6 +92,7 @@ $(CHECKS)/signoff-lambro_dbf.sha: final-lambro_dbf
 $(CHECKS)/partition-utilization.sha $(CHECKS)/scan-shift.sha: final-beam_part
 $(CHECKS)/hold-buffer-area.sha $(CHECKS)/scan-shift.sha: final-lambro_dbf
 $(CHECKS)/hold-buffer-report.sha $(CHECKS)/antenna-strict.sha $(CHECKS)/clock-cells.sha: final-lambro_dbf
+$(CHECKS)/clock-skew-flat-beam_part.sha: $(CHECKS)/signoff-beam_part.ok
 $(CHECKS)/flat-timing.sha $(CHECKS)/clock-skew-flat.sha $(CHECKS)/crossing-skew.sha: $(CHECKS)/signoff-beam_part.ok \
     $(CHECKS)/signoff-lambro_dbf.ok
 
@@ -161,6 +163,20 @@ clock-skew-flat-bad:
 	        echo "flat_timing.tcl missed: $$fault"; exit 1; }; \
 	done
 	@echo "flat_timing.tcl failed on the broken clock tree, as it must"
+
+# The partition's own skew limit of 0.65 ns: 2.2 pF more on one clk_main
+# leaf net put the partition's clk_main skew at 0.697 ns on run 16's
+# partition, over its 0.65 ns and within the block's 0.8 ns
+clock-skew-flat-partition-bad:
+	@mkdir -p $(BAD)/partition_skew
+	python3 tests/flat/add_capacitance.py $(call part_spef,slow) $(BAD)/partition_skew/slow.spef 2.2
+	! ( $(call flat_run,func,slow,clocks,TOP=beam_part NETLISTS=$(FLAT_NETLIST) SPEF=$(BAD)/partition_skew/slow.spef PART_SPEF=,$(BAD)/partition_skew) )
+	@awk '$$1 == "clk_main" && $$2 == "beam_part" { found = 1; if ($$6 > 0.65 && $$6 <= 0.8) band = 1 } \
+	    END { exit !(found && band) }' $(BAD)/partition_skew/clocks.txt || { cat $(BAD)/partition_skew/clocks.log; \
+	    echo "the damaged partition's clk_main skew is not between 0.65 and 0.8 ns"; exit 1; }
+	@grep -q "^MISS clk_main skew .* ns in beam_part, limit 0.65" $(BAD)/partition_skew/clocks.log || \
+	    { cat $(BAD)/partition_skew/clocks.log; echo "flat_timing.tcl missed the partition's skew limit"; exit 1; }
+	@echo "flat_timing.tcl failed on a partition skew between 0.65 and 0.8 ns, as it must"
 
 # Utilization of the routed partition and hold-buffer area of both levels
 DERIVATION = build/$(1)/reports/2_floorplan/derivation.json

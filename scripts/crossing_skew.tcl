@@ -4,6 +4,9 @@
 #   sta -no_init -no_splash -threads 2 -exit scripts/crossing_skew.tcl
 
 set skew_limit 0.8
+# A partition's own skew within a domain (plan, Clock budgets): its two
+# clock pins may be reached 0.15 ns apart, which its crossings here include
+set partition_skew_limit 0.65
 set insertion_limit 5.1
 
 proc fail {message} {
@@ -174,8 +177,10 @@ foreach corner $corners {
                 miss [format "%s: %s insertion %.3f ns in %s, limit %.1f" $corner $clock $latest $where $insertion_limit]
                 set verdict MISS
             }
-            if {$skew > $skew_limit} {
-                miss [format "%s: %s skew %.3f ns in %s, limit %.1f" $corner $clock $skew $where $skew_limit]
+            set inside [expr {[regexp {^u_beam\d+$} $where] || $top eq "beam_part"}]
+            set limit [expr {$inside ? $partition_skew_limit : $skew_limit}]
+            if {$skew > $limit} {
+                miss [format "%s: %s skew %.3f ns in %s, limit %.2f" $corner $clock $skew $where $limit]
                 set verdict MISS
             }
             lappend domain_rows [list $corner $clock $where [llength $values] \
@@ -278,7 +283,8 @@ table $handle {item value} [concat [list [list generator scripts/crossing_skew.t
     }]] [list [list result $verdict]]]
 puts $handle "Arrivals are the late rise arrivals at the register clock pins, counted from the block clock pin
 with propagated clocks and the 5% derate of the functional constraints. The skew of a crossing pair is the
-capture arrival less the launch arrival, and the limit of $skew_limit ns applies to its magnitude. Insertion
+capture arrival less the launch arrival, and the limit of $skew_limit ns applies to its magnitude. Skew within
+a domain is limited to $skew_limit ns, and to $partition_skew_limit ns inside a partition. Insertion
 delay is limited to $insertion_limit ns. A pair belongs to the region of its capturing register, and the region
 $top is the top's own logic. The block rows take every register of a clock together."
 puts $handle ""

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Writes a copy of a SPEF with 5 pF more on one clk_main leaf net."""
+"""Writes a copy of a SPEF with 5 pF (or the third argument, in pF) more on
+one clk_main leaf net."""
 import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
+picofarads = float(sys.argv[3]) if len(sys.argv) > 3 else 5.0
 text = open(source).read()
 unit = re.search(r"^\*C_UNIT\s+(\S+)\s+(\S+)", text, re.M)
 if not unit:
     sys.exit("no *C_UNIT")
-added = 5.0 / float(unit.group(1)) * {"PF": 1.0, "FF": 1e3}[unit.group(2).upper()]
+added = picofarads / float(unit.group(1)) * {"PF": 1.0, "FF": 1e3}[unit.group(2).upper()]
 
 # The net by its name map index, or by name where there is no map
 net = re.search(r"^(\*\d+)\s+(clknet_leaf_\d+_clk_main)\s*$", text, re.M)
@@ -33,4 +35,4 @@ section, count = re.subn(r"^(\d+\s+\S+)\s+(\S+)\s*$", lambda m: f"{m.group(1)} {
 if count != 1:
     sys.exit(f"no ground capacitance on {name}")
 open(target, "w").write(text[:start] + section + text[end:])
-print(f"5 pF added to {name}")
+print(f"{picofarads:g} pF added to {name}")
