@@ -196,12 +196,12 @@ finding.
      - The spares' reach of 270 um came from an Elmore model without the register's setup time; timed in OpenSTA the o21ai case loses 1.02 ns at 272 um against the 0.87 ns budget
      - medium
      - reach 225 um at both levels, so more groups with fewer cells each (plan, Spare cells)
-     - not covered by a script: the plan's reach table is not rebuilt by any script of the project
+     - ``make spare-reach`` (in ``make ci``) rebuilds the plan's reach table from the slow Liberty and times the o21ai case in OpenSTA (234 um); it fails when a row is more than 5 um off or the reach lies past the timed one, and ``make spare-reach-bad`` shows both failures
    * - R2-6
      - The top's spares hold exactly ECO 1's 12 flops, and a spare flop must also be hung on a clock leaf, given a reset and stitched into a chain, which the plan does not describe
      - low
-     - open; the plan states that the count covers ECO 1's size and not its distances
-     - not covered
+     - open. ``scripts/spare_hookup.py`` now finds, for each spare flop, an ungated clock leaf with a free fanout slot in each nearby domain, a reset net, a chain neighbour and a scan enable net within 225 um. On run 16 it fails for 7 of the partition's 24 spare flops and 9 of the top's 16: the tree builder fills the ungated leaves to the fanout limit of 8, and the clk_half registers near some groups sit behind clock gates. The fix (a free slot on a leaf near every group) changes the trees and waits for the next base
+     - ``make spare-hookup``, which fails (listed as open in the README); ``make spare-hookup-bad`` fails on a partition whose clock leaves near one spare flop were filled to 8 loads
    * - R2-7
      - The clock and spare changes had not been built together, and no flat check had seen the new trees across both levels
      - low
@@ -210,8 +210,8 @@ finding.
    * - R2-8
      - The partition's own skew limit of 0.65 ns is checked nowhere; both flat scripts apply 0.8 ns
      - low
-     - open
-     - not covered (the trial partition had 0.32 ns in clk_half and 0.22 ns at crossings)
+     - both flat scripts hold each domain inside a partition to 0.65 ns; the partition linked alone (``make clock-skew-flat-beam_part``, now a step of ``make signoff``) holds its crossings to 0.65 ns too, while its crossings in the top's flat run keep 0.8 ns, since they include the 0.15 ns between its pins
+     - ``make clock-skew-flat``, ``make clock-skew-flat-beam_part`` and ``make crossing-skew`` in ``make signoff``; ``make clock-skew-flat-partition-bad`` fails on 2.2 pF added to one clk_main leaf of run 16's partition (skew 0.697 ns, inside 0.8 and over 0.65)
    * - R2-9
      - The Metal4 clock wire values are set only in the tree stage and the estimated views; the route stage's reports time clocks with the platform's values
      - low

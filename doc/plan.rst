@@ -564,36 +564,43 @@ Reach
 ~~~~~
 
 A change made from spares sends a signal from the logic near a register
-out to a group and back. We let that detour take a tenth of the clk_main
-period at the slow corner, 0.87 ns. In release 1.2's partition, 848 of the
-883 clk_main endpoints have at least that much setup slack. The model has
-an ``sg13g2_buf_1`` driving D um of wire to the spare, whose output drives
-D um back to a register's D pin. Cell delays come from the slow Liberty
-tables (1.08 V, 125 C). The wire is an Elmore line of 2.07 ohm/um and
-0.173 fF/um, the ``set_wire_rc -signal`` values of the platform's
-``setRC.tcl`` that the flow's placement estimate uses.
+out to a group and back. We let that detour add a tenth of the clk_main
+period at the slow corner, 0.87 ns, to what the same cells would take
+side by side. In release 1.2's partition, 848 of the 883 clk_main
+endpoints have at least that much setup slack. The model has an
+``sg13g2_buf_1`` driving D um of wire to the spare, whose output drives D
+um back to a register's D pin. Cell delays come from the slow Liberty
+tables (1.08 V, 125 C), the worse of rise and fall and the slowest input
+pin. The wire is an Elmore line of 2.07 ohm/um and 0.173 fF/um, the
+``set_wire_rc -signal`` values of the platform's ``setRC.tcl`` that the
+flow's placement estimate uses. The table is written by
+``scripts/spare_reach.py``, and ``make spare-reach`` fails when a row here
+is more than 5 um off.
 
 ============================  =================================
 Spare cell (input)            Largest D within 0.87 ns
 ============================  =================================
-``o21ai_1`` (A1, A2)          272 um
-``a21oi_1`` (B1)              295 um
-``nor2_1``                    296 um
-``nand2_1``                   331 um
-``inv_1``                     385 um
-``mux2_1``                    431 um
-``buf_1``                     434 um
-``inv_2``                     465 um
-``buf_2``                     511 um
+``o21ai_1`` (A2)              269 um
+``a21oi_1`` (B1)              292 um
+``nor2_1`` (B)                292 um
+``nand2_1`` (A)               328 um
+``inv_1``                     383 um
+``mux2_1`` (A0, A1)           427 um
+``buf_1``                     430 um
+``inv_2``                     464 um
+``buf_2``                     509 um
 ============================  =================================
 
 Nearly all of the time is the gates charging the wire. This model leaves
 out the slower edge at the register's D pin, which raises its setup time.
-Timed in OpenSTA on the slow library, the o21ai case at 272 um costs
-0.78 ns of delay and 0.24 ns of setup, 1.02 ns in all, and the budget is
-reached near 225 um. The reach (``SPARE_REACH``) is therefore 225 um,
-counted as x plus y, for both levels. The table above is not rebuilt by
-any script of the project.
+The same script times the o21ai case in OpenSTA on the slow library, with
+the wire as 20 RC segments each way. At 269 um the detour adds 0.80 ns of
+delay and 0.19 ns of setup, 0.99 ns in all, and the budget is reached at
+234 um. The reach (``SPARE_REACH``) is therefore 225 um, counted as x plus
+y, for both levels, and ``make spare-reach`` also fails if it ever lies
+past the timed reach. The cells of the change itself come on top: the
+buffer and the o21ai side by side take 0.21 ns, and the register's setup
+0.35 ns.
 
 Groups
 ~~~~~~
