@@ -217,3 +217,58 @@ finding.
      - low
      - open; no repair in the route stage works on clock nets
      - not covered
+
+Second clock attempt
+--------------------
+
+The second attempt at the 3.8 ns insertion goal (plan, Clock budgets)
+takes the tree builder's second buffer level above the top's three root
+gates out and lets the buffer at the middle of each pair of partition pins
+drive both pins. It was reviewed in the same way, by a reviewer with no
+part in it, on a trial top built with it on run 16's partition. Timed flat
+at the trial's route stage, insertion fell from 3.905, 3.961 and 3.811 ns
+to 3.748, 3.755 and 3.594 ns (clk_main, clk_half, clk_qtr, slow). Scan
+shift through the same mux and tree, the gates' clock edge (43 ps at the
+slow corner, extracted), the crossings inside the partitions and the new
+0.65 ns limits were worked through without a finding beyond the rows
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 29 29
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-10
+     - One buf_16 now drives two 494 um runs to the partition pins, so the pins see a 117 to 130 ps edge at the slow corner and 78 to 88 ps at typical, against 31 to 36 ps before. The partition was hardened with a buf_8 on these ports and its views give a scalar clock latency, so neither its sign-off nor the top's alignment sees the slower edge, which adds 0.05 ns (slow) and 0.02 ns (fast) inside each partition. Sign-off's 150 ps clock slew check counts register pins only, not the partitions' clock pins
+     - medium
+     - open; the partition's constraints should carry the top's worst pin edge per corner in place of the buf_8, so that its views and checks see it, and the flat report should bound the pin slew
+     - flat timing sees the real edge (``make clock-skew-flat``, ``make flat-timing``); the views and the partition's sign-off do not
+   * - R2-11
+     - The partition pins of u_beam0 and u_beam1 now see clk_main 0.106 ns after clk_half (slow), against the 0.15 ns window, while the pins were balanced to 0.003 ns on the placement estimate. The extracted ``clk_main_gated_trunk_0_1`` drives 0.156 pF against 0.100 pF on its twin ``trunk_1_1``, an asymmetry of routing
+     - medium
+     - open; the pins are balanced on the placement estimate only
+     - ``make clock-skew-flat`` (partition pin table, limit 0.15 ns)
+   * - R2-12
+     - With a pin count that is not a power of two, or pins 572 to 580 um from their middle, PIN_REACH gives pins of one root, or a partition's two pins, different buffer counts, since the reach is tested per branch and at each root's own trunk height. The four partitions 494 um from their middle are not affected
+     - low
+     - open; the stage should raise when the pins of a root or of a partition are reached through different buffer counts
+     - not covered; the stage summary does not count buffers per pin
+   * - R2-13
+     - ``trim_root_gates`` re-reads each gate's net, so a tree of three or more levels would lose every level down to the gates, delay cells included, and removing a net that carries a port deletes the port. Nothing fails if the two expected buffers are not found
+     - low
+     - open; on this floorplan it removes exactly the two expected buffers (``root_buffers_removed`` in the stage summary)
+     - the stage summary only
+   * - R2-14
+     - ``make clock-skew-flat-partition-bad`` shows the 0.65 ns domain limit with the partition linked alone, but not the partition's 0.65 ns crossing limit, the ``u_beamN`` rule in the top's flat run or the new limit in ``scripts/crossing_skew.tcl``
+     - low
+     - ``make clock-skew-flat-top-partition-bad`` links the damaged partition into the top's flat run and into the crossing report, and both miss at 0.65 ns in ``u_beam0`` (run 16's pair)
+     - the two bad twins; the partition's own 0.65 ns crossing limit stays without a failing case
+   * - R2-15
+     - The worst hold through the partitions' inputs fell from +0.067 to +0.055 ns at the fast corner before repair, since the views miss R2-10's 0.02 ns
+     - low
+     - as R2-10
+     - ``make flat-timing`` (func and shift, fast)

@@ -360,6 +360,43 @@ latency, now about 1.8 ns, which takes 10 to 22 buffers per group. The
 trunks to the partitions' two clock pins get the same number of buffers,
 so that their extracted delays track.
 
+With all of that (run 16), the top reached the partitions' pins 1.90 to
+1.98 ns after the block's clock pin at the slow corner, where we had
+assumed 1.6 ns, and flat insertion came to 3.907, 3.967 and 3.819 ns
+(clk_main, clk_half, clk_qtr). The extracted path to a clk_half pin was
+the following (each stage with the wire into it, late arrivals of the
+extracted top at the slow corner).
+
+=====================================  ========  ==============
+Stage                                  Run 16    Second attempt
+=====================================  ========  ==============
+Port and clock mux                     0.314 ns  0.312 ns
+Builder's buf_16 after the mux         0.144 ns  0.147 ns
+Builder's second buf_16                0.109 ns  taken out
+Root gate                              0.286 ns  0.293 ns
+Trunk buffer beside the gate           0.204 ns  0.204 ns
+Buffer at the pins' middle             0.192 ns  0.188 ns
+Two buffers to the middle of a pair    0.488 ns  0.494 ns
+Buffer before the pin                  0.207 ns  taken out
+Wire to the pin                        0.002 ns  0.032 ns
+Pin of u_beam1's clk_half              1.945 ns  1.669 ns
+=====================================  ========  ==============
+
+Each stage is mostly the buffer's own delay. Moving the trunks to Metal5
+would not have helped much, since about half of their wire was already on
+it in run 16 (5,500 of 10,700 um). So the second attempt takes out two
+buffers. The builder treats the three root gates as the sinks of the net
+above them, and gave that net two levels of buf_16 for gates that stand
+within 190 um of each other. The lower level is now taken out
+(``trim_root_gates``). The last trunk buffer before each
+pin drove only the pin and 20 um of wire, while the buffer at the middle
+of each pair already drove both 494 um runs; now that buffer drives the
+pins (``PIN_REACH``, 600 um). On a trial top built on run 16's partition,
+flat insertion came to 3.744, 3.757 and 3.602 ns, with the pins at 1.67
+to 1.77 ns. The pins now see a slower edge (117 to 130 ps at the slow
+corner against 31 to 36), which adds about 0.05 ns inside each partition
+(design review R2-10).
+
 The top's port budgets count from the register nearest the mean clock
 arrival, which the sign-off command's ``sdc.tcl`` picks. Sign-off of the top
 reads the partitions as views and takes the mean over the top's own

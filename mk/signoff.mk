@@ -21,7 +21,7 @@ SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-fla
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(LEVELS)) \
     flat-timing flat-timing-beam_part flat-timing-bad \
-    clock-skew-flat clock-skew-flat-beam_part clock-skew-flat-bad clock-skew-flat-partition-bad \
+    clock-skew-flat clock-skew-flat-beam_part clock-skew-flat-bad clock-skew-flat-partition-bad clock-skew-flat-top-partition-bad \
     partition-utilization partition-utilization-bad hold-buffer-area hold-buffer-area-bad
 
 # Both levels, their sign-off runs and every own check, two at a time: the
@@ -177,6 +177,26 @@ clock-skew-flat-partition-bad:
 	@grep -q "^MISS clk_main skew .* ns in beam_part, limit 0.65" $(BAD)/partition_skew/clocks.log || \
 	    { cat $(BAD)/partition_skew/clocks.log; echo "flat_timing.tcl missed the partition's skew limit"; exit 1; }
 	@echo "flat_timing.tcl failed on a partition skew between 0.65 and 0.8 ns, as it must"
+
+# The same damage in every partition of the top's flat run: the top's flat
+# clocks and the crossing report must hold each partition's clk_main to
+# 0.65 ns
+TOP_SKEW_BAD := $(BAD)/top_partition_skew
+clock-skew-flat-top-partition-bad:
+	@rm -rf $(TOP_SKEW_BAD) && mkdir -p $(TOP_SKEW_BAD)
+	python3 tests/flat/add_capacitance.py $(call part_spef,slow) $(TOP_SKEW_BAD)/part_slow.spef 2.2
+	! ( $(call flat_run,func,slow,clocks,$(call flat_top,slow) PART_SPEF=$(TOP_SKEW_BAD)/part_slow.spef,$(TOP_SKEW_BAD)) )
+	@grep -q "^MISS clk_main skew .* ns in u_beam0, limit 0.65" $(TOP_SKEW_BAD)/clocks.log || \
+	    { cat $(TOP_SKEW_BAD)/clocks.log; echo "flat_timing.tcl missed the partitions' skew limit in the top"; exit 1; }
+	STEP=measure TOP=lambro_dbf CORNER=slow OUT=$(TOP_SKEW_BAD)/crossing/slow \
+	    NETLISTS="$(PART_RUN)/layout/final.v $(TOP_RUN)/layout/final.v" SPEF=$(call run_spef,$(TOP_RUN),slow) \
+	    PART_SPEF=$(TOP_SKEW_BAD)/part_slow.spef $(CROSSING_SKEW) > $(TOP_SKEW_BAD)/measure.log 2>&1 \
+	    || { tail -n 5 $(TOP_SKEW_BAD)/measure.log; exit 1; }
+	! STEP=report CORNERS=slow WORK=$(TOP_SKEW_BAD)/crossing REPORT=$(TOP_SKEW_BAD)/crossing_skew.txt RUN=bad COMMIT=bad \
+	    $(CROSSING_SKEW) > $(TOP_SKEW_BAD)/report.log 2>&1
+	@grep -q "^MISS slow: clk_main skew .* ns in u_beam0, limit 0.65" $(TOP_SKEW_BAD)/report.log || \
+	    { cat $(TOP_SKEW_BAD)/report.log; echo "crossing_skew.tcl missed the partitions' skew limit"; exit 1; }
+	@echo "flat_timing.tcl and crossing_skew.tcl failed on the partitions' skew in the top, as they must"
 
 # Utilization of the routed partition and hold-buffer area of both levels
 DERIVATION = build/$(1)/reports/2_floorplan/derivation.json
