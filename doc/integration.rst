@@ -11,11 +11,10 @@ the ports do is specified in *Lambro-DBF interface*, and the internal
 design and budgets in *Lambro-DBF plan*. This note gives what the chip
 needs on top of those.
 
-Figures are those of release 1.1's pair, run 12, whose record gives the
-reports they come from. Release 1.2 is release 1.1 with ECO 1 on its
-top; section `ECO 1`_ gives what changes, with run 14's figures. Release
-2.0, a respin of the base layers, is not yet signed off; section
-`Release 2.0`_ gives what it changes for the chip.
+Figures are those of release 2.0, run 17, whose record gives the reports
+they come from. Release 2.0 is a respin of the base layers, and section
+`Release 2.0`_ gives what it changes for the chip against release 1.2.
+Release 1.2 was release 1.1 with ECO 1 on its top (section `ECO 1`_).
 
 Outline and pins
 ----------------
@@ -89,14 +88,14 @@ between the levels (*Lambro-DBF plan*, section Power).
 ==============  =====  =============================  ===================================
 Level           Share  Measured by sign-off           Supplied at
 ==============  =====  =============================  ===================================
-``beam_part``   1.5%   0.074% (run 12)                its 13 TopMetal1 pins of each net
-``lambro_dbf``  1.5%   0.107% (run 12)                its 28 TopMetal2 straps of each net
+``beam_part``   1.5%   0.066% (run 17)                its 13 TopMetal1 pins of each net
+``lambro_dbf``  1.5%   0.107% (run 17)                its 28 TopMetal2 straps of each net
 ==============  =====  =============================  ===================================
 
 Both figures assume ideal supplies at those pins, so the drop in the
 chip's own grid up to the straps is not part of the block's 3%. Sign-off
-gives 90.53 mW for the block under the workload run at the typical corner
-(run 12).
+gives 90.22 mW for the block under the workload run at the typical corner
+(run 17).
 
 Clocks
 ------
@@ -113,27 +112,25 @@ low while it shifts.
 =============  ========  ======================================  ==============================  ==============================
 Clock          Period    Source                                  Insertion, flat (slow / fast)   Skew, flat (slow / fast)
 =============  ========  ======================================  ==============================  ==============================
-``clk_main``   8.6956    pin ``clk_main``                        4.730 / 2.057                   0.437 / 0.229
-``clk_half``   17.3912   ``u_clocks/u_gate_half/u_cell/GCLK``    4.501 / 1.972                   0.495 / 0.238
-``clk_qtr``    34.7824   ``u_clocks/u_gate_qtr/u_cell/GCLK``     4.474 / 1.910                   0.389 / 0.162
+``clk_main``   8.6956    pin ``clk_main``                        3.744 / 1.637                   0.288 / 0.192
+``clk_half``   17.3912   ``u_clocks/u_gate_half/u_cell/GCLK``    3.757 / 1.679                   0.327 / 0.244
+``clk_qtr``    34.7824   ``u_clocks/u_gate_qtr/u_cell/GCLK``     3.602 / 1.540                   0.201 / 0.092
 ``scan_clk``   40.0      pin ``scan_clk``, shift mode only       not budgeted                    not budgeted
 =============  ========  ======================================  ==============================  ==============================
 
 Periods are in ns, and insertion delay is from the block's ``clk_main``
 pin to the registers of both levels, at most 5.1 ns, with skew at most
 0.8 ns (*Lambro-DBF plan*, section Clock budgets). The worst skew at a
-crossing register is 0.434 ns at the slow corner (``u_beam0``,
-clk_main to clk_half) and 0.246 ns at the fast one. The release figures
-are in ``reports/crossing_skew.txt``.
+crossing register is 0.313 ns at the slow corner (``u_beam0`` and
+``u_beam1``, clk_main to clk_half) and 0.149 ns at the fast one. The
+release figures are in ``reports/crossing_skew.txt``.
 
 A chip register that talks to the block sees the block's registers late by
 their insertion delay. The port budgets count from the mean arrival at the
 block's own registers, in ns after the edge at the ``clk_main`` pin. The
 table gives that mean over every flop of both levels, from flat timing
-of run 12 at each corner (``make clock-means``, ``scripts/clock_means.tcl``,
-report ``runs/reports/12/clock_means.txt``). The means this note gave for
-run 10 came from a script that was not kept and are not comparable with
-these. Sign-off of the top alone reads the partitions as views and takes
+of run 17 at each corner (``make clock-means``, ``scripts/clock_means.tcl``,
+report ``runs/reports/17/clock_means.txt``). Sign-off of the top alone reads the partitions as views and takes
 the mean over the top's own registers, which is earlier, and the top's
 repair allows for the difference (*Lambro-DBF plan*, section Clock
 budgets).
@@ -141,9 +138,9 @@ budgets).
 ============  ====================================  ====================================
 Clock         Mean arrival, slow (ns)               Mean arrival, fast (ns)
 ============  ====================================  ====================================
-``clk_main``  4.670                                 2.022
-``clk_half``  4.253                                 1.850
-``clk_qtr``   4.266                                 1.828
+``clk_main``  3.686                                 1.602
+``clk_half``  3.574                                 1.585
+``clk_qtr``   3.477                                 1.487
 ============  ====================================  ====================================
 
 For example, if the chip's tree reaches the ``clk_main`` pin 1.0 ns after
@@ -153,22 +150,26 @@ edge must reach the pin between 2.0 and 15.6 ns later.
 
 Inside the block the tree has a root at each clock gate. Each partition's
 ``clk_main`` and ``clk_half`` pins get trunks of their own, reached
-together, and the top puts them ahead of its own registers by the latency
-inside the partition, 2.143 ns at the slow corner. That latency is the
-midpoint of clk_half's shortest and longest rising clock path in
-``lib/beam_part_slow.lib`` (1.928 and 2.359 ns), the shorter of the two
-pins'. The figures are read from the release pair's views as run 13
-rebuilt them, which equal release 1.1's. The tree builder's own use of that latency is turned off
-(``flow/lambro_dbf.mk``). The partition was hardened with 0 to 0.15 ns of
-source latency on each clock pin, so the top must reach one partition's two
-pins within 0.15 ns of each other. The flat check measures
-0.095 ns (``u_beam0``, slow corner) at worst. Seen from its pins, the
-partition's mean insertion delay to its registers is 2.482 ns for clk_main
-and 2.138 ns for clk_half at the slow corner, and 1.067 and 0.951 ns at
-the fast one (``beam_part_slow.latency`` and ``beam_part_fast.latency``,
-written with the views by ``flow/views.tcl``). The figures of 2.527 and
-2.328 ns that this note gave for run 10 were not traced to one of these
-files and are withdrawn.
+together, and the top delays its own registers to the partitions' mean
+arrival, which counts the latency inside the partition. In
+``lib/beam_part_slow.lib`` the shortest and longest rising clock paths
+are 1.607 and 1.906 ns from ``clk_half`` (midpoint 1.757 ns) and 1.760 and
+1.814 ns from ``clk_main`` (midpoint 1.787 ns). The tree builder's own use
+of that latency is turned off (``flow/lambro_dbf.mk``). The partition was
+hardened with 0 to 0.15 ns of source latency on each clock pin, so the top
+must reach one partition's two pins within 0.15 ns of each other. The flat
+check measures 0.100 ns (``u_beam0`` and ``u_beam1``, slow corner) at
+worst. Seen from its pins, the partition's mean insertion delay to its
+registers is 1.788 ns for clk_main and 1.743 ns for clk_half at the slow
+corner, and 0.774 and 0.800 ns at the fast one (``beam_part_slow.latency``
+and ``beam_part_fast.latency``, written with the views by
+``flow/views.tcl``, one corner a session). The partition was closed and
+signed off with an ``sg13g2_buf_8`` on its clock pins, and its views are
+written with an ideal edge there. In the block each pair
+of partition pins hangs on one ``sg13g2_buf_16``, and the pins see a
+117 to 130 ps edge at the slow corner, which puts the partition's
+registers about 0.05 ns later than the views say. Flat timing, and so
+every figure above, includes it.
 
 Phase outputs
 -------------
@@ -261,7 +262,7 @@ Chain      Domain                        Flops   Ports
 =========  ============================  ======  ===============================
 0          top clk_main                  15      ``scan_in[0]``, ``scan_out[0]``
 1          top clk_half                  1,306   ``scan_in[1]``, ``scan_out[1]``
-2          top clk_qtr                   381     ``scan_in[2]``, ``scan_out[2]``
+2          top clk_qtr                   393     ``scan_in[2]``, ``scan_out[2]``
 3 + 2p     ``u_beamp`` clk_main          411     ``scan_in[3+2p]``, ``scan_out[3+2p]``
 4 + 2p     ``u_beamp`` clk_half          2,413   ``scan_in[4+2p]``, ``scan_out[4+2p]``
 =========  ============================  ======  ===============================
@@ -343,21 +344,21 @@ The read-back checks are these:
   Timed with its corner's SPEF, it must give the worst setup and hold slack
   of every clock, within 1 ps and on the same endpoints, that the
   project's constraints give in the same session setup. The worst figures
-  of the release pair, in ns from run 12's sign-off runs, are
+  of the release pair, in ns from run 17's sign-off runs, are
 
 ==============  =====  ===============================  ==============================
 Level           Mode   Setup, slow                      Hold, fast
 ==============  =====  ===============================  ==============================
-``lambro_dbf``  func   +0.980                           +0.084
-``lambro_dbf``  shift  +24.460                          +0.084
-``beam_part``   func   +0.176                           +0.080
-``beam_part``   shift  +22.225                          +0.054
+``lambro_dbf``  func   +0.868                           +0.081
+``lambro_dbf``  shift  +23.994                          +0.081
+``beam_part``   func   +0.159                           +0.068
+``beam_part``   shift  +22.090                          +0.068
 ==============  =====  ===============================  ==============================
 
 These rest on the partition's timing models at the top level, so the top's
 rows are estimates. The flat figures across both levels are
-+0.280 ns for functional setup at the slow corner and +0.078 ns for
-functional hold at the fast corner (run 12, own check ``flat-timing``).
++0.159 ns for functional setup at the slow corner and +0.068 ns for
+functional hold at the fast corner (run 17, own check ``flat-timing``).
 
 ``make handoff-bad`` damages a copy of the views (clk_half faster in one
 SDC, ``sdc.tcl`` sourced in another, a SPEF removed, the partition's GDS in
@@ -436,14 +437,30 @@ change for the chip.
   and on no clock, and a chip-level check that counts flops without a
   clock must leave them out.
 - The clocks are balanced by the trees, so the partition's internal
-  latency is shorter and the top's delay to the partitions' pins changes
-  with it. In run 16's partition views the midpoint of the shortest and
-  longest clock path is 1.787 ns for clk_main and 1.757 ns for clk_half at
-  the slow corner (release 1.1: 2.143 ns for clk_half), and the registers'
-  mean latency from the pins is 1.788 and 1.743 ns slow, 0.774 and 0.800 ns
-  fast (``beam_part_slow.latency``, ``beam_part_fast.latency``). The
-  block's insertion delay and mean arrivals in section `Clocks`_ are
-  release 1.1's until release 2.0's flat checks have run.
+  latency is shorter and the top reaches the partitions' pins earlier.
+  The midpoint of the partition's shortest and longest clk_half path is
+  1.757 ns at the slow corner (release 1.1 and 1.2: 2.143 ns), and the
+  block's flat insertion delay fell from 4.694, 4.504 and 4.507 ns to
+  3.744, 3.757 and 3.602 ns (clk_main, clk_half, clk_qtr). The mean
+  arrivals at the block's registers, from which the port budgets count,
+  are 0.68 to 0.98 ns earlier at the slow corner and 0.27 to 0.42 ns
+  earlier at the fast one than release 1.1's (run 12; section
+  `Clocks`_). No delay cell is left on any clock path.
+
+==============================  ===================  ====================
+Figure                          Release 1.2          Release 2.0
+==============================  ===================  ====================
+Top setup, func, slow           +0.690 ns            +0.868 ns
+Top hold, fast, both modes      +0.084 ns            +0.081 ns
+Flat setup, func, slow          +0.256 ns            +0.159 ns
+Flat hold, func, fast           +0.080 ns            +0.068 ns
+Insertion, slow, at most        4.694 ns             3.757 ns
+Skew, slow, at most             0.496 ns             0.327 ns
+Crossing registers, slow/fast   0.389 / 0.227 ns     0.313 / 0.149 ns
+Partition clock pins apart      0.050 ns             0.100 ns
+Static IR drop, top             0.107%               0.107%
+Power, workload, typical        90.54 mW             90.22 mW
+==============================  ===================  ====================
 
 Open
 ----
@@ -455,10 +472,13 @@ Open
   partition models is an estimate until it is timed flat.
 - One SDC per mode for all corners is not delivered, since OpenSTA times
   the generated clocks wrongly with several corners in one session.
-- Flat functional hold at the fast corner is +0.078 ns on
-  ``u_beam2/u_weights/u_store/write_data[18]`` in release 1.1 and
-  +0.080 ns on ``u_beam0/u_correct/u_store/u_macro/A_DIN[55]`` in
-  release 1.2, the block's worst hold slack.
+- Flat hold at the fast corner is +0.068 ns in release 2.0, on
+  ``u_beam0/u_correct/u_store/u_macro/A_DIN[35]`` in functional mode and
+  on ``out_data[28]`` in shift, the block's worst hold slack.
+- The partitions' clock pins see a slower edge than the partition's views
+  assume (section `Clocks`_). A chip-level run that times the block with
+  the partition models rather than flat sees the partitions' registers
+  about 0.05 ns early at the slow corner and 0.02 ns at the fast one.
 - The static IR figures leave out the chip's grid, and no chip-level run
   has yet placed the abstract or routed to its pins.
 - The flow's stages and sign-off read the same standard-cell Liberty

@@ -269,3 +269,13 @@ standard-cell area in um2.
      - 0
      - pass (sign-off)
      - 563,534 (partition)
+   * - `17 <17-release-2.0.rst>`_
+     - ``f7c7063``
+     - both
+     - release 2.0: the top's clock path two buffers shorter (trial on run 16's partition, then one ``make signoff`` of a clean clone, 1 h 46 min); SIGNOFF PASS for ``beam_part`` (29 checks) and ``lambro_dbf`` (30), every own check passing, ``make release`` SIGNOFF PASS at both levels; flat insertion at most 3.757 ns
+     - +0.159 partition, +0.868 top in sign-off; +0.159 flat
+     - 0
+     - +0.068 partition, +0.081 top in sign-off, fast; +0.068 flat
+     - 0
+     - pass
+     - 563,534 (partition), 269,491 (top)
