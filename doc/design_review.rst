@@ -255,18 +255,18 @@ below.
    * - R2-12
      - With a pin count that is not a power of two, or pins 572 to 580 um from their middle, PIN_REACH gives pins of one root, or a partition's two pins, different buffer counts, since the reach is tested per branch and at each root's own trunk height. The four partitions 494 um from their middle are not affected
      - low
-     - open; the stage should raise when the pins of a root or of a partition are reached through different buffer counts
-     - not covered; the stage summary does not count buffers per pin
+     - the tree stage now stops when any two partition pins, of one root or of two, are reached through different numbers of trunk buffers (``flow/cts.py``, after release 2.0); the reach itself is still decided per branch
+     - the tree stage; rerun on run 17's placement it gave run 17's tree exactly at both levels
    * - R2-13
      - ``trim_root_gates`` re-reads each gate's net, so a tree of three or more levels would lose every level down to the gates, delay cells included, and removing a net that carries a port deletes the port. Nothing fails if the two expected buffers are not found
      - low
-     - open; on this floorplan it removes exactly the two expected buffers (``root_buffers_removed`` in the stage summary)
-     - the stage summary only
+     - the buffers to remove are now collected before any is removed, so one level goes; only ``sg13g2_buf_`` cells go, and a net that carries a port is left alone (``flow/cts.py``, after release 2.0). Nothing fails if no buffer is found
+     - ``root_buffers_removed`` in the stage summary; rerun on run 17's placement it removed the same two buffers
    * - R2-14
      - ``make clock-skew-flat-partition-bad`` shows the 0.65 ns domain limit with the partition linked alone, but not the partition's 0.65 ns crossing limit, the ``u_beamN`` rule in the top's flat run or the new limit in ``scripts/crossing_skew.tcl``
      - low
-     - ``make clock-skew-flat-top-partition-bad`` links the damaged partition into the top's flat run and into the crossing report, and both miss at 0.65 ns in ``u_beam0`` (run 16's pair)
-     - the two bad twins; the partition's own 0.65 ns crossing limit stays without a failing case
+     - ``make clock-skew-flat-top-partition-bad`` links the damaged partition into the top's flat run and into the crossing report, and both miss at 0.65 ns in ``u_beam0`` (run 16's pair); ``make clock-skew-flat-partition-bad`` also puts 1.6 pF on the leaf of the lane registers that launch the partition's worst crossing, which then misses at 0.686 ns with the domain at 0.543 ns (run 17)
+     - the two bad twins
    * - R2-15
      - The worst hold through the partitions' inputs fell from +0.067 to +0.055 ns at the fast corner before repair, since the views miss R2-10's 0.02 ns
      - low

@@ -237,13 +237,13 @@ def run_stages(start, end):
 def trunk_run(net, start, end, label, count=None):
     """Trunk buffers from start to end, at most TRUNK_STEP apart (or count
     of them) and the last one at end; returns the net that the last one
-    drives."""
+    drives and the number of buffers."""
     count = count or run_stages(start, end)
     for index in range(1, count + 1):
         x = start[0] + (end[0] - start[0]) * index / count
         y = start[1] + (end[1] - start[1]) * index / count
         _, net = add_buffer(TRUNK_BUFFER, f"{label}_{index}", net, (to_dbu(x), to_dbu(y)))
-    return net
+    return net, count
 
 
 def pins_middle(pins, height):
@@ -255,20 +255,22 @@ def pin_distance(point, pin):
     return abs(to_um(box.xCenter()) - point[0]) + abs(to_um(box.yCenter()) - point[1])
 
 
-def trunk_branch(net, point, pins, height, label, count=None):
+def trunk_branch(net, point, pins, height, label, count=None, depth=0):
     """Halves the pins at every level and runs to the middle of each half,
     so that every pin is reached through the same length and buffers. The
     buffer at a middle drives its pins itself once all of them lie within
-    PIN_REACH."""
+    PIN_REACH. Returns each pin's number of trunk buffers."""
     middle = pins_middle(pins, height)
-    net = trunk_run(net, point, middle, label, count)
+    net, added = trunk_run(net, point, middle, label, count)
+    depth += added
     if len(pins) == 1 or all(pin_distance(middle, pin) <= PIN_REACH for pin in pins):
         for pin in pins:
             pin.connect(net)
-        return
+        return {pin: depth for pin in pins}
     half = len(pins) // 2
-    trunk_branch(net, middle, pins[:half], height, f"{label}_0")
-    trunk_branch(net, middle, pins[half:], height, f"{label}_1")
+    depths = trunk_branch(net, middle, pins[:half], height, f"{label}_0", depth=depth)
+    depths.update(trunk_branch(net, middle, pins[half:], height, f"{label}_1", depth=depth))
+    return depths
 
 
 def build_trunks(detached):
@@ -294,11 +296,17 @@ def build_trunks(detached):
     # were 0.02 ns apart on the placement estimate and up to 0.149 ns on
     # the extracted layout (run 08).
     stages = max((run_stages(point, pins_middle(pins, height)) for _, pins, _, height, point in plans), default=1)
+    depths = {}
     for root, pins, driver, height, point in plans:
         label = f"{root.replace('/', '_')}_trunk"
         start, net = add_buffer(TRUNK_BUFFER, f"{label}_start", block().findNet(root), (driver.xMin(), driver.yMax()))
-        trunk_branch(net, point, pins, height, label, stages)
+        for pin, depth in trunk_branch(net, point, pins, height, label, stages).items():
+            depths[f"{plain_name(pin.getInst().getName())}/{pin.getMTerm().getName()}"] = depth
         trunks[root] = start
+    # A partition's two pins must stay within 0.15 ns, which one buf_16
+    # more or less would break, and every partition sees the same tree
+    if len(set(depths.values())) > 1:
+        raise RuntimeError(f"partition pins reached through unequal trunk buffer counts: {depths}")
     return trunks
 
 
@@ -311,27 +319,34 @@ def trim_root_gates(roots):
     it. In run 16's extracted top that level took 0.10 ns of every path
     to the partitions' pins (0.097 ns of buffer and 0.003 ns of wire), and
     the gates' clock pins kept a 0.05 ns edge without it on the placement
-    estimate. Returns the names of the buffers taken out."""
+    estimate. Only one level goes, and only sg13g2_buf_ cells on nets
+    without a port. Returns the names of the buffers taken out."""
     gates = set()
     for _, root in roots:
         net = block().findNet(root)
         drivers = [term for term in net.getITerms() if term.getIoType() == "OUTPUT"] if net else []
         if drivers and is_clock_gate(drivers[0].getInst()):
             gates.add(drivers[0].getInst().getName())
-    removed = []
+    def is_buffer(inst):
+        return inst.getMaster().getName().startswith("sg13g2_buf_")
+
+    lower = {}
     for name in sorted(gates):
         above = block().findInst(name).findITerm("CLK").getNet()
         drivers = [term for term in above.getITerms() if term.getIoType() == "OUTPUT"]
-        if not drivers or not is_tree_cell(drivers[0].getInst()):
+        if list(above.getBTerms()) or not drivers or not is_buffer(drivers[0].getInst()):
             continue
         buffer = drivers[0].getInst()
         source = [term for term in buffer.getITerms() if term.getIoType() == "INPUT"][0].getNet()
         upper = [term for term in source.getITerms() if term.getIoType() == "OUTPUT"]
         loads = [term.getInst() for term in above.getITerms() if term.getIoType() == "INPUT"]
-        if not upper or not is_tree_cell(upper[0].getInst()):
+        if not upper or not is_buffer(upper[0].getInst()):
             continue
         if any(load.getName() not in gates for load in loads):
             continue
+        lower[buffer.getName()] = (buffer, above, source)
+    removed = []
+    for buffer, above, source in lower.values():
         for term in [term for term in above.getITerms() if term.getIoType() == "INPUT"]:
             term.disconnect()
             term.connect(source)
@@ -370,7 +385,7 @@ def lift_gates(roots):
         driver = driver_of(net).getBBox()
         label = f"{root.replace('/', '_')}_gates"
         start, stem = add_buffer(TRUNK_BUFFER, f"{label}_start", net, (driver.xMin(), driver.yMax()))
-        stem = trunk_run(stem, (to_um(driver.xCenter()), to_um(driver.yCenter())), centre, label)
+        stem, _ = trunk_run(stem, (to_um(driver.xCenter()), to_um(driver.yCenter())), centre, label)
         for index in range(0, len(gates), FANOUT_LIMIT):
             group = gates[index:index + FANOUT_LIMIT]
             location = (to_dbu(sum(to_um(term.getBBox().xCenter()) for term in group) / len(group)),

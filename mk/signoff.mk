@@ -166,7 +166,9 @@ clock-skew-flat-bad:
 
 # The partition's own skew limit of 0.65 ns: 2.2 pF more on one clk_main
 # leaf net put the partition's clk_main skew at 0.697 ns on run 16's
-# partition, over its 0.65 ns and within the block's 0.8 ns
+# partition, over its 0.65 ns and within the block's 0.8 ns. 1.6 pF on the
+# leaf of the lane registers that launch its worst crossing put that
+# crossing at 0.686 ns and the domain at 0.543 ns (run 17).
 clock-skew-flat-partition-bad:
 	@mkdir -p $(BAD)/partition_skew
 	python3 tests/flat/add_capacitance.py $(call part_spef,slow) $(BAD)/partition_skew/slow.spef 2.2
@@ -176,7 +178,18 @@ clock-skew-flat-partition-bad:
 	    echo "the damaged partition's clk_main skew is not between 0.65 and 0.8 ns"; exit 1; }
 	@grep -q "^MISS clk_main skew .* ns in beam_part, limit 0.65" $(BAD)/partition_skew/clocks.log || \
 	    { cat $(BAD)/partition_skew/clocks.log; echo "flat_timing.tcl missed the partition's skew limit"; exit 1; }
-	@echo "flat_timing.tcl failed on a partition skew between 0.65 and 0.8 ns, as it must"
+	@mkdir -p $(BAD)/partition_crossing
+	python3 tests/flat/add_capacitance.py $(call part_spef,slow) $(BAD)/partition_crossing/slow.spef 1.6 \
+	    clknet_leaf_33_clk_main
+	! ( $(call flat_run,func,slow,clocks,TOP=beam_part NETLISTS=$(FLAT_NETLIST) SPEF=$(BAD)/partition_crossing/slow.spef PART_SPEF=,$(BAD)/partition_crossing) )
+	@awk '$$1 == "clk_main>clk_half" && $$2 == "beam_part" { found = 1; if ($$5 > 0.65 && $$5 <= 0.8) band = 1 } \
+	    $$1 == "clk_main" && $$2 == "beam_part" && $$6 > 0.65 { domain = 1 } \
+	    END { exit !(found && band && !domain) }' $(BAD)/partition_crossing/clocks.txt || \
+	    { cat $(BAD)/partition_crossing/clocks.log; \
+	    echo "the damaged partition's crossing is not alone between 0.65 and 0.8 ns"; exit 1; }
+	@grep -q "^MISS crossing clk_main to clk_half skew .* ns in beam_part, limit 0.65" $(BAD)/partition_crossing/clocks.log || \
+	    { cat $(BAD)/partition_crossing/clocks.log; echo "flat_timing.tcl missed the partition's crossing limit"; exit 1; }
+	@echo "flat_timing.tcl failed on a partition skew and on a partition crossing between 0.65 and 0.8 ns, as it must"
 
 # The same damage in every partition of the top's flat run: the top's flat
 # clocks and the crossing report must hold each partition's clk_main to

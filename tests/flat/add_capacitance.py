@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Writes a copy of a SPEF with 5 pF (or the third argument, in pF) more on
-one clk_main leaf net."""
+one clk_main leaf net (or the net that the fourth argument names)."""
 import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
 picofarads = float(sys.argv[3]) if len(sys.argv) > 3 else 5.0
+wanted = sys.argv[4] if len(sys.argv) > 4 else r"clknet_leaf_\d+_clk_main"
 text = open(source).read()
 unit = re.search(r"^\*C_UNIT\s+(\S+)\s+(\S+)", text, re.M)
 if not unit:
@@ -13,12 +14,12 @@ if not unit:
 added = picofarads / float(unit.group(1)) * {"PF": 1.0, "FF": 1e3}[unit.group(2).upper()]
 
 # The net by its name map index, or by name where there is no map
-net = re.search(r"^(\*\d+)\s+(clknet_leaf_\d+_clk_main)\s*$", text, re.M)
+net = re.search(rf"^(\*\d+)\s+({wanted})\s*$", text, re.M)
 key, name = (net.group(1), net.group(2)) if net else (None, None)
 if not key:
-    net = re.search(r"^\*D_NET\s+(clknet_leaf_\d+_clk_main)\s", text, re.M)
+    net = re.search(rf"^\*D_NET\s+({wanted})\s", text, re.M)
     if not net:
-        sys.exit("no clk_main leaf net")
+        sys.exit(f"no net {wanted}")
     key = name = net.group(1)
 
 # Total on the *D_NET line and the first ground capacitance of the net
