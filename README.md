@@ -101,6 +101,11 @@ beams per chip) was chosen as the nearest (run 01).
 | Utilization, partition | 57.42% | 57.38% with 4,311 um2 of spares |
 | Spare cells | none | 24 groups per partition, 16 at the top |
 
+Main after `f7c7063` adds guards to the tree stage (R2-12, R2-13), which
+rerun on run 17's placements wrote byte-identical tree databases at both
+levels, so `make signoff` on main builds release 2.0's layout; the rest
+is checks, reports and documents.
+
 The design review of the clock and spare-cell changes is in
 `doc/design_review.rst` (sections Release 2.0 review and Second clock
 attempt, R2-1 to R2-15).
@@ -119,10 +124,10 @@ Open items of release 2.0:
 - The clk_main and clk_half pins of u_beam0 and u_beam1 are reached
   0.100 ns apart against the 0.15 ns window, balanced on the placement
   estimate only (R2-11).
-- The trunk's pin reach and the root-level trim are exact for this
-  floorplan only (R2-12, R2-13); the partition's own 0.65 ns crossing limit
-  has no failing case (R2-14); the route stage times clocks with the
-  platform's wire values (R2-9).
+- The route stage times clocks with the platform's wire values (R2-9).
+  The trunk's pin reach is still decided per branch, and the tree stage
+  now stops where that would leave partition pins at unequal depth
+  (R2-12).
 - The top's second repair round falls back to the placement estimate for
   its `repair_design` where a net's global route no longer reaches its
   pins (RSZ-0074).
