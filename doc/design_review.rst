@@ -200,7 +200,7 @@ finding.
    * - R2-6
      - The top's spares hold exactly ECO 1's 12 flops, and a spare flop must also be hung on a clock leaf, given a reset and stitched into a chain, which the plan does not describe
      - low
-     - open. ``scripts/spare_hookup.py`` now finds, for each spare flop, an ungated clock leaf with a free fanout slot in each nearby domain, a reset net, a chain neighbour and a scan enable net within 225 um. On run 16 it fails for 7 of the partition's 24 spare flops and 9 of the top's 16: the tree builder fills the ungated leaves to the fanout limit of 8, and the clk_half registers near some groups sit behind clock gates. The fix (a free slot on a leaf near every group) changes the trees and waits for the next base
+     - open. ``scripts/spare_hookup.py`` now finds, for each spare flop, an ungated clock leaf with a free fanout slot in each nearby domain, a reset net, a chain neighbour and a scan enable net within 225 um. On runs 16 and 17 it fails for 7 of the partition's 24 spare flops and 9 of the top's 16, so only 7 of the top's spare flops could take part in a change, against ECO 1's 12. A trial with the tree builder's clusters cut from 8 to 7 sinks, on run 17's placements, left 5 and 7 without a hookup: beside full leaves, the misses are the few ungated leaves at the top (5 for clk_main along 3.9 mm), regions of the partition whose clk_half registers all sit behind clock gates, and groups with no register within reach (the partition's g23, the top's g14 and g15). The fix needs a clock point per group and domain that the trees provide for the spares, and waits for the next base
      - ``make spare-hookup``, which fails (listed as open in the README); ``make spare-hookup-bad`` fails on a partition whose clock leaves near one spare flop were filled to 8 loads
    * - R2-7
      - The clock and spare changes had not been built together, and no flat check had seen the new trees across both levels

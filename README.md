@@ -113,10 +113,14 @@ attempt, R2-1 to R2-15).
 Open items of release 2.0:
 
 - A spare flop cannot be hooked up for a metal-only change at 7 of the
-  partition's 24 groups and 9 of the top's 16: the tree builder fills the
-  ungated clock leaves to the fanout limit of 8, and near some groups the
-  clk_half registers sit behind clock gates. `make spare-hookup` fails on
-  run 17's pair for that reason, and the miss is listed here (R2-6).
+  partition's 24 groups and 9 of the top's 16, so the top's spares hold 7
+  usable flops against ECO 1's 12. Near those groups no ungated clock leaf
+  of a nearby domain has a free slot within the 225 um reach: the leaves
+  are full at the fanout limit of 8 or far apart, some partition regions
+  have only gated clk_half registers, and three groups have no register
+  within reach. Clusters of 7 sinks in a trial still left 5 and 7 groups
+  short. `make spare-hookup` fails on run 17's pair for that reason, and
+  the miss is listed here (R2-6).
 - The partitions' clock pins see a 117 to 130 ps edge at the slow corner,
   since one buffer now drives two partition pins, and the partition's
   views and sign-off assume a `buf_8` drive; about 0.05 ns inside each
