@@ -74,7 +74,7 @@ beams per chip) was chosen as the nearest (run 01).
 | Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures in `runs/signoff.csv` (commit `3d330d1`); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/17/*_release.txt` |
 | Hand-off | `make handoff` on run 17's build at `3d330d1`: 31 files in `build/handoff/`, manifest naming release 2.0, read back in OpenROAD and KLayout, written constraints timing as the project's within 1 ps, the top's 148 LEF pins equal to release 1.2's |
 | Integration notes | `doc/integration.rst` (figures of release 2.0) |
-| Open | the items below; none is a sign-off item, and `signoff/pending` is empty |
+| Open | the items below; none is a sign-off item. `signoff/pending` holds the project's own rows for the spare flops that cannot be hooked up (`spare-hookup:LEVEL`), which name no sign-off check |
 
 | Change | Where |
 |---|---|
