@@ -717,7 +717,12 @@ change takes a cell type from most of a level's groups, and many of its
 detours are then longer than the reach. The reach serves the small change
 of a few gates near any register, and a large one must have its detours
 timed. A spare flop also has to be hung on a clock leaf, given a reset
-and stitched into a chain, which an ECO must plan for itself.
+and stitched into a chain. ``make spare-hookup`` finds for each spare flop
+an ungated leaf with a free slot in each nearby domain, a reset net, a
+chain neighbour and a scan enable within the reach. In release 2.0 it finds
+them for 17 of the partition's 24 spare flops and 7 of the top's 16, so
+the top cannot yet take a change with ECO 1's 12 flops (design review
+R2-6).
 
 Area
 ~~~~

@@ -19,9 +19,11 @@ spare cells at both levels for metal-only changes, balances the clocks by
 the trees instead of delay chains, and fixes at their cause the flow
 weaknesses that were frozen with release 1.1. Run 17 built it from a clean
 clone of commit `f7c7063` with one `make signoff` (1 h 46 min at eight
-threads), and both levels printed SIGNOFF PASS with every own check
-passing; `make release` and `make handoff` passed on that build (section
-Release 2.0). Release 1.2 is its predecessor and is rebuilt from commit
+threads), and both levels printed SIGNOFF PASS with every own check of
+`make signoff` passing; `make release` and `make handoff` passed on that
+build (section Release 2.0). One own check run apart, `make
+spare-hookup`, fails: fewer spare flops can be clocked than the plan's
+sizing assumed (open items). Release 1.2 is its predecessor and is rebuilt from commit
 `6509df7` (section Release 1.2).
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
