@@ -393,7 +393,7 @@ pin drove only the pin and 20 um of wire, while the buffer at the middle
 of each pair already drove both 494 um runs; now that buffer drives the
 pins (``PIN_REACH``, 600 um). On a trial top built on run 16's partition,
 flat insertion came to 3.744, 3.757 and 3.602 ns, with the pins at 1.67
-to 1.77 ns. The pins now see a slower edge (117 to 130 ps at the slow
+to 1.77 ns, and release 2.0's build (run 17) gave the same figures. The pins now see a slower edge (117 to 130 ps at the slow
 corner against 31 to 36), which adds about 0.05 ns inside each partition
 (design review R2-10).
 
