@@ -16,11 +16,12 @@ SKEW_CORNERS ?= slow fast
 CROSSING_SKEW := sta -no_init -no_splash -threads 2 -exit scripts/crossing_skew.tcl
 
 # Each corner is measured, then the report written. Arguments: partition
-# netlist, corners, work folder, report.
+# netlist, corners, work folder, report, and a partition SPEF in place of
+# the sign-off run's (one corner only).
 crossing_skew = rm -f $(4) && mkdir -p $(3) $(dir $(4)) && \
     for corner in $(2); do \
         STEP=measure TOP=lambro_dbf CORNER=$$corner OUT=$(3)/$$corner NETLISTS="$(1) $(SKEW_TOP_NETLIST)" \
-            SPEF=$(call run_spef,$(TOP_RUN),$$corner) PART_SPEF=$(call run_spef,$(PART_RUN),$$corner) \
+            SPEF=$(call run_spef,$(TOP_RUN),$$corner) PART_SPEF=$(or $(5),$(call run_spef,$(PART_RUN),$$corner)) \
             $(CROSSING_SKEW) > $(3)/$$corner.log 2>&1 || { tail -n 5 $(3)/$$corner.log; exit 1; }; \
         tail -n 1 $(3)/$$corner.log; \
     done && \

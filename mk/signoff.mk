@@ -80,7 +80,7 @@ STEP_INPUTS_scan-shift := build/beam_part/6_final.sha build/lambro_dbf/6_final.s
     $(wildcard tests/scan/*)
 STEP_INPUTS_fourstate := $(wildcard rtl/*) scripts/fourstate.py scripts/kit_models.py $(wildcard tests/fourstate/*)
 STEP_INPUTS_input-latency := $(wildcard rtl/*) scripts/input_latency.py scripts/kit_models.py $(wildcard tests/latency/*)
-STEP_INPUTS_crossing-skew := $(TOP_CHECK_INPUTS) scripts/crossing_skew.tcl scripts/flat_link.tcl
+STEP_INPUTS_crossing-skew := $(TOP_CHECK_INPUTS) scripts/crossing_skew.tcl scripts/flat_link.tcl scripts/flat_limits.tcl
 STEP_INPUTS_hold-buffer-report := $(STEP_INPUTS_hold-buffer-area) scripts/hold_buffer_report.py
 STEP_INPUTS_antenna-strict := build/lambro_dbf/6_final.sha scripts/antenna_strict.py
 STEP_INPUTS_clock-cells := build/beam_part/6_final.sha build/lambro_dbf/6_final.sha scripts/clock_cells.py
@@ -201,12 +201,8 @@ clock-skew-flat-top-partition-bad:
 	! ( $(call flat_run,func,slow,clocks,$(call flat_top,slow) PART_SPEF=$(TOP_SKEW_BAD)/part_slow.spef,$(TOP_SKEW_BAD)) )
 	@grep -q "^MISS clk_main skew .* ns in u_beam0, limit 0.65" $(TOP_SKEW_BAD)/clocks.log || \
 	    { cat $(TOP_SKEW_BAD)/clocks.log; echo "flat_timing.tcl missed the partitions' skew limit in the top"; exit 1; }
-	STEP=measure TOP=lambro_dbf CORNER=slow OUT=$(TOP_SKEW_BAD)/crossing/slow \
-	    NETLISTS="$(PART_RUN)/layout/final.v $(TOP_RUN)/layout/final.v" SPEF=$(call run_spef,$(TOP_RUN),slow) \
-	    PART_SPEF=$(TOP_SKEW_BAD)/part_slow.spef $(CROSSING_SKEW) > $(TOP_SKEW_BAD)/measure.log 2>&1 \
-	    || { tail -n 5 $(TOP_SKEW_BAD)/measure.log; exit 1; }
-	! STEP=report CORNERS=slow WORK=$(TOP_SKEW_BAD)/crossing REPORT=$(TOP_SKEW_BAD)/crossing_skew.txt RUN=bad COMMIT=bad \
-	    $(CROSSING_SKEW) > $(TOP_SKEW_BAD)/report.log 2>&1
+	! ( $(call crossing_skew,$(SKEW_PART_NETLIST),slow,$(TOP_SKEW_BAD)/crossing,$(TOP_SKEW_BAD)/crossing_skew.txt,$(TOP_SKEW_BAD)/part_slow.spef) ) \
+	    > $(TOP_SKEW_BAD)/report.log 2>&1
 	@grep -q "^MISS slow: clk_main skew .* ns in u_beam0, limit 0.65" $(TOP_SKEW_BAD)/report.log || \
 	    { cat $(TOP_SKEW_BAD)/report.log; echo "crossing_skew.tcl missed the partitions' skew limit"; exit 1; }
 	@echo "flat_timing.tcl and crossing_skew.tcl failed on the partitions' skew in the top, as they must"

@@ -3,10 +3,10 @@
 #   STEP=report CORNERS="slow fast" WORK=dir REPORT=file RUN=name COMMIT=hash
 #   sta -no_init -no_splash -threads 2 -exit scripts/crossing_skew.tcl
 
-set skew_limit 0.8
-# A partition's own skew within a domain (plan, Clock budgets): its two
-# clock pins may be reached 0.15 ns apart, which its crossings here include
-set partition_skew_limit 0.65
+source [file join [file dirname [info script]] flat_limits.tcl]
+# Crossings here are the top's, which include the 0.15 ns between a
+# partition's pins, so they keep the block's limit
+set skew_limit $block_skew_limit
 set insertion_limit 5.1
 
 proc fail {message} {
@@ -177,8 +177,7 @@ foreach corner $corners {
                 miss [format "%s: %s insertion %.3f ns in %s, limit %.1f" $corner $clock $latest $where $insertion_limit]
                 set verdict MISS
             }
-            set inside [expr {[regexp {^u_beam\d+$} $where] || $top eq "beam_part"}]
-            set limit [expr {$inside ? $partition_skew_limit : $skew_limit}]
+            set limit [skew_limit $top $where domain]
             if {$skew > $limit} {
                 miss [format "%s: %s skew %.3f ns in %s, limit %.2f" $corner $clock $skew $where $limit]
                 set verdict MISS

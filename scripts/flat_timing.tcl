@@ -51,21 +51,7 @@ if {$figures eq "slack"} {
     }
 }
 
-# Skew limits (plan, Clock budgets): 0.8 ns within each domain and at
-# crossings, measured flat. A partition's two clock pins may be reached up
-# to 0.15 ns apart, so its own skew stays within 0.65 ns: within each domain
-# inside a partition wherever it is measured, and at its crossings when it
-# is linked alone. A partition's crossings in the top's flat run hold the
-# pins' difference too, and keep 0.8 ns.
-proc skew_limit {where kind} {
-    if {$::top eq "beam_part"} {
-        return 0.65
-    }
-    if {$kind eq "domain" && [regexp {^u_beam\d+$} $where]} {
-        return 0.65
-    }
-    return 0.8
-}
+source [file join [file dirname [info script]] flat_limits.tcl]
 
 # Clock figures of the functional mode
 if {$figures eq "clocks"} {
@@ -109,7 +95,7 @@ if {$figures eq "clocks"} {
             if {$latest > 5.1} {
                 miss [format "%s insertion %.3f ns in %s, limit 5.1" $clock $latest $where]
             }
-            set limit [skew_limit $where domain]
+            set limit [skew_limit $top $where domain]
             if {$skew > $limit} {
                 miss [format "%s skew %.3f ns in %s, limit %.2f" $clock $skew $where $limit]
             }
@@ -179,7 +165,7 @@ if {$figures eq "clocks"} {
             dict for {where skew} $worst {
                 result [format "%-19s %-10s %8d %8d %8.3f" "$from>$to" $where \
                     [llength [array names launches $where,*]] [llength [array names captures $where,*]] $skew]
-                set limit [skew_limit $where crossing]
+                set limit [skew_limit $top $where crossing]
                 if {$skew > $limit} {
                     miss [format "crossing %s to %s skew %.3f ns in %s, limit %.2f" $from $to $skew $where $limit]
                 }
