@@ -379,4 +379,5 @@ def main():
     print("all targets met")
 
 
-main()
+if __name__ == "__main__":
+    main()

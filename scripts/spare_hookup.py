@@ -3,15 +3,16 @@
 # Fails on a spare flop that finds no clock leaf, reset, chain or scan enable within reach.
 import argparse
 import os
-import re
 import sys
 
 root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 sys.path.insert(0, os.path.join(root, "flow"))
+sys.path.insert(0, os.path.join(root, "scripts"))
 
 import odb
 
 import scan
+from check_floorplan import read_settings
 from session import DIODE, is_tree_cell, plain_name
 
 # Liberty's fanout limit of 8 binds clock, tie and scan enable nets alike
@@ -37,10 +38,7 @@ settings = {}
 for path in (f"{root}/flow/flow.mk", f"{root}/flow/{args.level}.mk"):
     if not os.path.isfile(path):
         fail(f"missing {path}")
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    settings.update(read_settings(path))
 if not all(settings.get(key) for key in ("SCAN_DOMAINS", "SCAN_ENABLE", "SPARE_REACH")):
     fail(f"flow/{args.level}.mk lacks SCAN_DOMAINS, SCAN_ENABLE or SPARE_REACH")
 sources = {source: domain for domain, source in (item.split(":") for item in settings["SCAN_DOMAINS"].split())}
