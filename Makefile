@@ -44,14 +44,15 @@ check-floorplan-bad: place-beam_part
 	done
 	@echo "check_floorplan.py failed on the damaged partition, as it must"
 
-# Its spare-cell rules must fail on spares with a loose input, a clock and a chain
+# Its spare-cell rules must fail on spares with a loose input, a clock and a
+# chain, and on a group within reach of registers without its flop
 check-spares-bad: place-beam_part
 	@mkdir -p build/spares_bad
 	DATABASE=build/beam_part/4_place.odb DAMAGED=build/spares_bad/4_place.odb \
 	    openroad -exit -no_splash tests/cases/spares_bad/damage.tcl
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py build/spares_bad/4_place.odb flow/beam_part.mk \
 	    build/beam_part/reports/2_floorplan/derivation.json > build/spares_bad/check.log 2>&1
-	@for fault in "has a floating input A" "is on clock net" "is in scan chain"; do \
+	@for fault in "has a floating input A" "is on clock net" "is in scan chain" "has 0 sg13g2_sdfrbpq_1, not 1"; do \
 	    grep -q "$$fault" build/spares_bad/check.log || { cat build/spares_bad/check.log; \
 	        echo "check_floorplan.py missed: $$fault"; exit 1; }; \
 	done

@@ -659,7 +659,14 @@ Side strip, accumulator B      149.8 x 359.1       1 x 2   149.8 x 179.6    165 
 Top strip                      3,928.8 x 200.3     16 x 1  245.6 x 200.3    223 um
 =============================  ==================  ======  ===============  =========
 
-This gives 24 groups in the partition and 16 at the top.
+This gives 24 groups in the partition and 16 at the top. A group whose
+centre has no register within 225 um gets no flop, since its flop could
+find no clock leaf, reset or chain neighbour within reach either: the
+partition's g23, in the side strip beside the top macros (311 um), and the
+top's g14 and g15 at the east end of its strip (247 and 493 um), where no
+registers stand. That leaves 23 spare flops in each partition and 14 at
+the top, still more than ECO 1's 12. Their gates stay, for changes to the
+logic there.
 
 Cell mix
 ~~~~~~~~
@@ -716,13 +723,34 @@ The count covers a change of ECO 1's size, not its distances. Such a
 change takes a cell type from most of a level's groups, and many of its
 detours are then longer than the reach. The reach serves the small change
 of a few gates near any register, and a large one must have its detours
-timed. A spare flop also has to be hung on a clock leaf, given a reset
-and stitched into a chain. ``make spare-hookup`` finds for each spare flop
-an ungated leaf with a free slot in each nearby domain, a reset net, a
-chain neighbour and a scan enable within the reach. In release 2.0 it finds
-them for 17 of the partition's 24 spare flops and 7 of the top's 16, so
-the top cannot yet take a change with ECO 1's 12 flops (design review
-R2-6).
+timed.
+
+Clock points
+~~~~~~~~~~~~
+
+A spare flop also has to be hung on a clock leaf, given a reset and
+stitched into a chain. ``make spare-hookup`` finds for each spare flop an
+ungated leaf with a free slot in each nearby domain, a reset net, a chain
+neighbour and a scan enable within the reach. In release 2.0 (run 17) it
+found them for only 17 of the partition's 24 spare flops and 7 of the
+top's 16 (design review R2-6): the tree builder filled its leaves to the
+fanout limit of 8, the top's few ungated leaves lay far apart, the
+partition's clk_half registers in some regions all sat behind clock gates,
+and three groups had no register within reach.
+
+The trees therefore provide a clock point for each spare flop in every
+domain that it serves: the domain of its nearest register and each domain
+with a register within 225 um. Before the trees are built, the tree stage
+puts a stand-in sink (an ``sg13g2_sdfrbpq_1`` named ``clock_point_*``) at
+the spare flop for each such domain, on the clock net of that domain's
+nearest ungated register (``flow/cts.py``). The builder clusters it with
+the registers nearby, or gives it a leaf of its own where there are none,
+and balances it with the rest. The route stage deletes the stand-ins before
+it reads the constraints (``flow/route.py``), so that each leaf that held
+one keeps a free slot at the group, balanced with its domain. A leaf that a
+stand-in alone made keeps its buffer with no load and ``dont_touch``, and
+``make spare-hookup`` counts such a buffer as a leaf of its domain with
+eight free slots. The stage writes ``5_2_route/clock_points.json``.
 
 Area
 ~~~~

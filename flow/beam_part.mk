@@ -75,3 +75,13 @@ export ECO_SETUP_MARGIN = 0.15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0.08
+
+# Views. The top drives each pair of clock pins from one sg13g2_buf_16
+# through its trunk, and in release 2.0's extracted top (run 17) the pins
+# saw at worst 0.1295, 0.0884 and 0.0651 ns at the slow, typical and fast
+# corners (make pin-edge); the views take those edges, rounded up, at the
+# clock pins in place of an ideal one (flow/views.tcl), and make pin-edge
+# fails on a built top whose pins see a slower one. Sign-off's constraint
+# rules want a driving cell on every port, so the partition's own
+# constraints keep their sg13g2_buf_8.
+export CLOCK_PIN_EDGE = slow:0.130 typ:0.089 fast:0.066

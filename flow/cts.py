@@ -10,6 +10,7 @@ from measure import cell_area, latency_summary
 from session import Clock, add_buffer, block, is_tree_cell, plain_name, setting, start, tcl, to_dbu, to_um
 from detour import Column, detour_crossings
 from stray import adopt_strays
+import scan
 
 FANOUT_LIMIT = 8
 # Clocks are delayed by buffers rather than delay cells, so that the added
@@ -51,6 +52,27 @@ ALIGN_LIMIT = 40
 # once, and 0.36 ns with three quarters of it. The step is now measured on
 # the second buffer, and each batch fills half of the gap that is left.
 PART_FILL = 0.5
+# A stand-in sink at each spare flop for each domain that it would serve:
+# the builder clusters it with the registers nearby, and once it is gone
+# its leaf keeps a free slot there. Run 17's builder filled its leaves to 8
+# sinks, and 9 of the top's 16 spare flops and 7 of the partition's 24
+# found no ungated leaf with room within the spares' reach.
+# The stand-ins stay through this stage and the route stage deletes them
+# before it reads the constraints: deleted here, after the port budgets had
+# taken a register's clock pin as reference, repair_design stopped on
+# signal 11 at both levels.
+CLOCK_POINT = "sg13g2_sdfrbpq_1"
+CLOCK_POINT_PREFIX = "clock_point_"
+# In run 18's trial the builder put a stand-in in a leaf whose buffer stood
+# up to 262 um away (the top's sparse clusters), or hung it on a net of the
+# tree above the leaves (the partition's gated clk_half regions). Such a
+# stand-in gets a buffer of its own beside it (place_clock_points) where
+# its leaf's buffer lies farther than two thirds of SPARE_REACH; the last
+# third is room for the legalizer, which moved cells up to 60 um in the
+# same stage.
+STAND_IN_REACH = 2.0 / 3.0
+CLOCK_POINT_BUFFER = "sg13g2_buf_4"
+CLOCK_POINT_BUFFER_PREFIX = "clkpt_"
 ALIGN_TOLERANCE = 0.05
 PIN_TOLERANCE = 0.1
 BAND_TOLERANCE = 0.05
@@ -148,6 +170,7 @@ def reach_registers(roots):
         for net in leaves:
             x, y = driver_point(net)
             far = sorted((term for term in net.getITerms() if term.getIoType() == "INPUT" and is_register(term.getInst())
+                          and not term.getInst().getName().startswith(CLOCK_POINT_PREFIX)
                           and abs(term.getBBox().xCenter() - x) + abs(term.getBBox().yCenter() - y) > reach),
                          key=lambda term: term.getInst().getName())
             for term in far:
@@ -603,6 +626,88 @@ def balance_pins(pairs):
     return added
 
 
+def centre_of(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def clock_points():
+    """For each spare flop, a stand-in sink of each domain that has a
+    register within SPARE_REACH of it, and of the nearest register's
+    domain, on the clock net of that domain's nearest ungated register.
+    The builder then gives each spare group a leaf of its own or a place
+    in a leaf nearby, ungated, which keeps a free slot once the route stage
+    deletes the stand-in. This is the clock that spare_hookup.py looks for."""
+    reach = to_dbu(setting("SPARE_REACH", 0.0, float))
+    if reach <= 0:
+        return []
+    sources = {source: domain for domain, source in (item.split(":") for item in setting("SCAN_DOMAINS").split())}
+    registers = []
+    for inst in block().getInsts():
+        if not is_register(inst) or inst.getName().startswith(scan.SPARE_PREFIX):
+            continue
+        domain, inverted = scan.clock_domain(inst, sources)
+        if domain is None or inverted:
+            continue
+        net = inst.findITerm("CLK").getNet()
+        registers.append((domain, scan.gated(net, sources), net, centre_of(inst)))
+    master = block().getDataBase().findMaster(CLOCK_POINT)
+    spares = sorted((inst for inst in block().getInsts() if inst.getName().startswith(scan.SPARE_PREFIX)
+                     and inst.getMaster().findMTerm("CLK") is not None), key=lambda inst: inst.getName())
+    points = []
+    for spare in spares:
+        x, y = centre_of(spare)
+        near = sorted((abs(px - x) + abs(py - y), domain) for domain, _, _, (px, py) in registers)
+        if not near:
+            raise RuntimeError("no register of a known clock domain for the clock points")
+        counted = {near[0][1]} | {domain for span, domain in near if span <= reach}
+        group = spare.getName()[len(scan.SPARE_PREFIX):].split("_")[0]
+        for domain in sorted(counted):
+            free = [(abs(px - x) + abs(py - y), net.getName(), net) for name, gated, net, (px, py) in registers
+                    if name == domain and not gated]
+            if not free:
+                raise RuntimeError(f"no ungated register of {domain} for the clock point of {spare.getName()}")
+            net = min(free, key=lambda item: item[:2])[2]
+            point = odb.dbInst_create(block(), master, f"{CLOCK_POINT_PREFIX}{group}_{domain}")
+            point.setLocation(*spare.getLocation())
+            point.setOrient(spare.getOrient())
+            point.setPlacementStatus("PLACED")
+            point.findITerm("CLK").connect(net)
+            points.append(point)
+    print(f"clock_points: {len(points)} stand-in sinks at {len(spares)} spare flops")
+    return points
+
+
+def place_clock_points(points):
+    """A stand-in that the builder left on a net above the leaves, or in a
+    leaf whose buffer lies farther than STAND_IN_REACH of SPARE_REACH from
+    it, gets a buffer of its own beside it: fed by that net, or by the net
+    above its far leaf. Once the route stage deletes the stand-in, that
+    buffer is the group's clock point, with no load."""
+    reach = to_dbu(STAND_IN_REACH * setting("SPARE_REACH", 0.0, float))
+    placed = []
+    for point in points:
+        term = point.findITerm("CLK")
+        net = term.getNet()
+        source = driver_of(net)
+        leaf = is_tree_cell(source.getInst()) and all(is_register(other.getInst()) for other in net.getITerms()
+                                                      if other.getIoType() == "INPUT")
+        box = term.getBBox()
+        x, y = driver_point(net)
+        span = abs(box.xCenter() - x) + abs(box.yCenter() - y)
+        if leaf and span <= reach:
+            continue
+        feed = source.getInst().findITerm("A").getNet() if leaf else net
+        label = CLOCK_POINT_BUFFER_PREFIX + point.getName()[len(CLOCK_POINT_PREFIX):]
+        _, branch = add_buffer(CLOCK_POINT_BUFFER, label, feed, (box.xCenter(), box.yMin()))
+        term.disconnect()
+        term.connect(branch)
+        placed.append({"stand_in": point.getName(), "buffer": label, "was_on": net.getName(),
+                       "leaf": leaf, "from_um": round(to_um(span), 1), "fed_by": feed.getName()})
+        print(f"place_clock_points: {placed[-1]}")
+    return placed
+
+
 def centre_gates():
     """Each clock gate goes to the middle of the registers that it clocks.
     The placer leaves a gate anywhere inside its net's box, and in run 14's
@@ -790,6 +895,7 @@ def main():
         iterm.disconnect()
     roots = clock_roots()
     detached = detach_partitions(roots)
+    points = clock_points()
     detoured, taps, column = [], {}, None
     if setting("DETOUR", "0") == "1":
         detoured = detour_crossings("detour_signal")
@@ -803,6 +909,7 @@ def main():
     hung = hang_macros(macros)
     trimmed = trim_root_gates(roots)
     reached = reach_registers(roots)
+    point_buffers = place_clock_points(points)
     branches = lift_gates(roots)
     trunks = build_trunks(detached)
     clock.lap("clock tree")
@@ -860,6 +967,8 @@ def main():
         "centred_gates": gates,
         "trunk_buffers_removed": trunk_buffers,
         "root_buffers_removed": trimmed,
+        "clock_point_stand_ins": len(points),
+        "clock_point_buffers": point_buffers,
         "latency_after_tree": latency_summary(os.path.join(reports, "latency_tree.txt")),
         "latency": latency_summary(os.path.join(reports, "latency.txt")),
     }

@@ -74,7 +74,7 @@ PDN_SETTINGS := GRID PARTITION THREADS
 PLACE_SETTINGS := PLACE_DENSITY MACRO_HALO FREED_PINS SCAN_DOMAINS SCAN_CHAINS SPARE_REACH SPARE_CELLS MIN_LAYER MAX_LAYER DONT_USE \
     MAX_SLEW THREADS
 CTS_SETTINGS := DETOUR TAPPED_CLOCKS CENTRE_GATES CTS_FLAGS CLOCK_ROOTS CLOCK_REACH BALANCE_CLOCKS BALANCE_PINS HOLD_MARGIN FREED_PINS MIN_LAYER MAX_LAYER DONT_USE \
-    MAX_SLEW THREADS
+    MAX_SLEW SCAN_DOMAINS SPARE_REACH THREADS
 ROUTE_SETTINGS := DETOUR FILL_CELLS FREED_PINS MIN_LAYER MAX_LAYER DONT_USE MAX_SLEW THREADS
 ECO_SETTINGS := ECO_ROUNDS FILL_CELLS HOLD_MARGIN ECO_HOLD_MARGIN CLOCK_PORTS SETUP_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN CAP_MARGIN ROUTE_ITERATIONS FREED_PINS MIN_LAYER MAX_LAYER \
     DONT_USE MAX_SLEW THREADS
@@ -162,7 +162,7 @@ $(OUT)/4_place.odb: $(OUT)/4_place.sha
 	$(call run,4_place_image,klayout -zz -r flow/image.py -rd layout=$(OUT)/4_place.def -rd image=$(OUT)/reports/4_place/layout.png)
 
 # 5. Clock tree, then setup and hold repair at both corners
-CTS_INPUTS := $(OUT)/4_place.odb flow/cts.py flow/detour.py flow/stray.py flow/measure.py flow/corners.tcl flow/session.py flow/load.tcl flow/report.tcl \
+CTS_INPUTS := $(OUT)/4_place.odb flow/cts.py flow/detour.py flow/stray.py flow/measure.py flow/scan.py flow/corners.tcl flow/session.py flow/load.tcl flow/report.tcl \
     $(SDC_FUNC) $(TIMING_VIEWS)
 
 $(OUT)/5_1_cts.sha: $(CTS_INPUTS) FORCE
@@ -231,7 +231,7 @@ VIEWS_INPUTS := $(OUT)/$(VIEWS_SOURCE).odb flow/views.tcl flow/load.tcl $(SDC_FU
         $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_$(CORNER_SRAM_$(corner)).lib))
 
 $(OUT)/views.sha: $(VIEWS_INPUTS) FORCE
-	@$(STAMP) $@ $(VIEWS_INPUTS) -- VIEWS_SOURCE=$(VIEWS_SOURCE)
+	@$(STAMP) $@ $(VIEWS_INPUTS) -- $(call values,VIEWS_SOURCE CLOCK_PIN_EDGE CLOCK_PORTS)
 
 $(VIEWS) &: $(OUT)/views.sha
 	$(call run,views_slow,$(call corner_views,slow) $(OPENROAD) flow/views.tcl)

@@ -11,6 +11,8 @@ from detour import detour_crossings
 from stray import adopt_strays
 
 ANTENNA_MARGIN = 30
+# Stand-in sinks that the tree stage put at the spare groups (flow/cts.py)
+CLOCK_POINT_PREFIX = "clock_point_"
 
 
 def overflow(path):
@@ -88,6 +90,35 @@ def release_regions():
         odb.dbRegion_destroy(region)
 
 
+def drop_clock_points(reports):
+    """The tree stage's stand-in sinks at the spare groups (flow/cts.py)
+    go, through the timer and before any constraint or repair, so that each leaf they
+    were clustered into keeps a free slot for a spare flop. A leaf that a
+    stand-in alone made keeps its buffer with no load, and dont_touch, as
+    a clock point for a later change."""
+    dropped = []
+    for point in sorted((inst for inst in block().getInsts() if inst.getName().startswith(CLOCK_POINT_PREFIX)),
+                        key=lambda inst: inst.getName()):
+        name = point.getName()
+        net = point.findITerm("CLK").getNet()
+        if net is None:
+            raise RuntimeError(f"clock point stand-in {name} has no clock")
+        tcl(f"delete_instance {{{name}}}")
+        if block().findInst(name) is not None:
+            raise RuntimeError(f"clock point stand-in {name} was not deleted")
+        source = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if source is None:
+            raise RuntimeError(f"clock net {net.getName()} of {name} has no driver")
+        loads = sum(1 for term in net.getITerms() if term.isInputSignal())
+        if loads == 0:
+            source.getInst().setDoNotTouch(True)
+        dropped.append({"stand_in": name, "leaf": net.getName(), "driver": source.getInst().getName(),
+                        "driver_cell": source.getInst().getMaster().getName(), "loads_left": loads})
+    with open(os.path.join(reports, "clock_points.json"), "w") as handle:
+        json.dump(dropped, handle, indent=2)
+    return dropped
+
+
 def main():
     reports = start("5_2_route")
     clock = Clock(reports)
@@ -95,6 +126,10 @@ def main():
     tcl("source flow/corners.tcl")
     tcl("source flow/report.tcl")
     tcl(f"load_corners {out}/5_1_cts.odb")
+    # Before the constraints, whose port budgets take a register's clock pin
+    # as reference (the route stage stopped on signal 11 in the timer when a
+    # stand-in had been deleted after them)
+    points = drop_clock_points(reports)
     tcl("read_flow_constraints")
     tcl("apply_settings")
     clock.lap("load")
@@ -180,7 +215,9 @@ def main():
     diodes = sum(1 for inst in block().getInsts() if inst.getMaster().getName() == DIODE)
     summary = {"edge_diodes": edge_diodes, "edge_diode_gap_um": edge_gap, "input_diodes": input_diodes,
                "input_diode_gap_um": diode_gap(), "detour_buffers": len(detoured), "overflow": excess,
-               "router_markers": markers, "antenna_nets": antennas, "antenna_rounds": rounds, "diodes": diodes}
+               "router_markers": markers, "antenna_nets": antennas, "antenna_rounds": rounds, "diodes": diodes,
+               "clock_points": len(points), "clock_points_with_no_load": sum(1 for entry in points
+                                                                             if entry["loads_left"] == 0)}
     with open(os.path.join(reports, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
     clock.lap("checks and writing")

@@ -64,7 +64,12 @@ def driver(net):
 
 def clock_domain(inst, sources):
     """Follow the clock pin back through buffers and clock gates to a named source."""
-    net = inst.findITerm("CLK").getNet()
+    return net_domain(inst.findITerm("CLK").getNet(), sources)
+
+
+def net_domain(net, sources):
+    """Follow a clock net back through buffers and clock gates to a named
+    source, as (domain, inverted)."""
     inverted = False
     while net is not None:
         for bterm in net.getBTerms():
@@ -85,6 +90,24 @@ def clock_domain(inst, sources):
         else:
             return None, inverted
     return None, inverted
+
+
+def gated(net, sources):
+    """Whether a clock gate of the design stands between a clock net and
+    its domain's source, which a named source of SCAN_DOMAINS ends."""
+    while net is not None:
+        if any(bterm.getName() in sources for bterm in net.getBTerms()):
+            return False
+        source = driver(net)
+        if source is None:
+            return True
+        cell = source.getInst()
+        if plain_name(cell.getName()) in sources:
+            return False
+        if cell.getMaster().findMTerm("GCLK") is not None or cell.findITerm("A") is None:
+            return True
+        net = cell.findITerm("A").getNet()
+    return True
 
 
 def domains(block, sources):

@@ -13,6 +13,7 @@ TIE_PIN = "L_LO"
 # Liberty's fanout limit of 8 binds tie nets too
 TIE_FANOUT = 8
 GROUP_ROWS = 3
+REGISTERS = ("sg13g2_sdf", "sg13g2_df")
 
 
 def bounds(boxes):
@@ -119,15 +120,28 @@ def add_group(index, area, centre, cells):
             "nets": nets}
 
 
+def register_centres():
+    return [((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+            for box in (inst.getBBox() for inst in block().getInsts()
+                        if inst.getMaster().getName().startswith(REGISTERS)
+                        and not inst.getName().startswith(SPARE_PREFIX))]
+
+
 def add_groups():
     """Spare groups on a grid over every row area, each with SPARE_CELLS and
-    its tie cells. Gates and ties get dont_touch, so that no repair removes
-    or resizes them, and so do the tie nets, which repair would otherwise
-    buffer. Flops stay free: a dont_touch flop stops the tree builder
-    (ODB-0370). Theirs is a tied clock, so no timing path and no repair
-    reaches them."""
+    its tie cells. A group with no register within reach of its centre
+    gets no flop: such a flop could find no clock leaf, reset or chain
+    neighbour within reach either (run 17 had one such group in the
+    partition's side strip and two at the east end of the top's strip).
+    Gates and ties get dont_touch, so that no repair removes or resizes
+    them, and so do the tie nets, which repair would otherwise buffer.
+    Flops stay free: a dont_touch flop stops the tree builder (ODB-0370).
+    Theirs is a tied clock, so no timing path and no repair reaches them."""
     reach = setting("SPARE_REACH", kind=float)
     cells = spare_mix(setting("SPARE_CELLS"))
+    gates = [(master, count) for master, count in cells
+             if not block().getDataBase().findMaster(master).findMTerm("CLK")]
+    registers = register_centres()
     groups, areas = [], []
     for area in row_areas():
         box = area["box"]
@@ -140,7 +154,10 @@ def add_groups():
         for j in range(ny):
             for i in range(nx):
                 centre = (box.xMin() + int(box.dx() * (i + 0.5) / nx), box.yMin() + int(box.dy() * (j + 0.5) / ny))
-                groups.append(add_group(len(groups), area, centre, cells))
+                nearest = min((abs(x - centre[0]) + abs(y - centre[1]) for x, y in registers), default=None)
+                served = nearest is not None and to_um(nearest) <= reach
+                groups.append(add_group(len(groups), area, centre, cells if served else gates))
+                groups[-1]["nearest_register_um"] = None if nearest is None else round(to_um(nearest), 1)
 
     # Supply pins first: an instance with dont_touch takes no new connection (ODB-0369)
     tcl("global_connect")
@@ -202,9 +219,15 @@ def report(reports, plan):
             groups = f"{row['groups'][0]} x {row['groups'][1]}"
             pitch = f"{row['pitch_um'][0]:.1f} x {row['pitch_um'][1]:.1f}"
             handle.write(f"{label:22} {box:34} {groups:>7} {pitch:>14} {row['farthest_um']:9.1f}\n")
-        handle.write(f"\n{'group':7} {'area':12} {'centre (um)':18} {'cells box (um)'}\n")
+        handle.write(f"\nA group whose nearest register lies farther than {plan['reach_um']:g} um from its centre "
+                     f"has no flop\n")
+        handle.write(f"\n{'group':7} {'area':12} {'centre (um)':18} {'register (um)':>13}  {'flop':5} "
+                     f"{'cells box (um)'}\n")
         for group in plan["groups"]:
             centre = f"{group['centre_um'][0]:.2f} {group['centre_um'][1]:.2f}"
             box = " ".join(f"{value:.2f}" for value in group["box_um"])
-            handle.write(f"g{group['index']:<6} {group['area']:12} {centre:18} {box}\n")
+            nearest = group["nearest_register_um"]
+            flop = "yes" if any(block().findInst(name).getMaster().findMTerm("CLK") for name in group["cells"]) else "no"
+            handle.write(f"g{group['index']:<6} {group['area']:12} {centre:18} "
+                         f"{'none' if nearest is None else f'{nearest:.1f}':>13}  {flop:5} {box}\n")
     return summary

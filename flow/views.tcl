@@ -21,6 +21,16 @@ foreach line [split $text "\n"] {
     if {[regexp {^\s*(set_driving_cell|set_clock_latency -source)} $line]} continue
     lappend kept $line
 }
+# In their place the clock pins take the edge that the top's trunk gives
+# them at this corner (CLOCK_PIN_EDGE, on CLOCK_PORTS), which the scalar arcs and the mean
+# latencies below then include: with the ideal edge of release 2.0's views
+# the partition's registers came about 0.05 ns later in flat timing than
+# its views said (design review R2-10)
+if {[info exists ::env(CLOCK_PIN_EDGE)] && $::env(CLOCK_PIN_EDGE) ne ""} {
+    set edges [dict create {*}[string map {: " "} $::env(CLOCK_PIN_EDGE)]]
+    if {![dict exists $edges $::env(CORNER)]} { error "CLOCK_PIN_EDGE gives no edge for $::env(CORNER)" }
+    lappend kept "set_input_transition [dict get $edges $::env(CORNER)] \[get_ports {$::env(CLOCK_PORTS)}\]"
+}
 set sdc $::env(OUT)/reports/views/model_$::env(CORNER).sdc
 file mkdir [file dirname $sdc]
 set stream [open $sdc w]

@@ -1,6 +1,6 @@
 # Hand-off reports of a signed-off pair: crossing-register skew and hold-buffer area
 
-REPORT_RUN ?= 17
+REPORT_RUN ?= 18
 REPORT_COMMIT ?= $(shell git rev-parse --short HEAD)
 REPORT_DIR ?= runs/reports/$(REPORT_RUN)
 REPORT_WORK ?= build/reports
@@ -93,3 +93,35 @@ clock-means:
 	    grep "^MEAN " $(REPORT_WORK)/clock_means/$$corner.log; \
 	done
 	@cat $(foreach corner,$(SKEW_CORNERS),$(REPORT_WORK)/clock_means/$(corner)/means.txt) > $(REPORT_DIR)/clock_means.txt
+
+# The edge that the final top gives each partition clock pin, against the
+# edge that the partition's views take at that corner (CLOCK_PIN_EDGE of
+# flow/beam_part.mk); fails on a slower pin
+PIN_EDGE_STD := /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+PIN_EDGE_STD_slow := $(PIN_EDGE_STD)_slow_1p08V_125C.lib
+PIN_EDGE_STD_typ := $(PIN_EDGE_STD)_typ_1p20V_25C.lib
+PIN_EDGE_STD_fast := $(PIN_EDGE_STD)_fast_1p32V_m40C.lib
+PIN_EDGE_TOP ?= build/lambro_dbf
+PIN_EDGE_PART ?= build/beam_part
+PIN_EDGE_SPEF_slow = $(PIN_EDGE_TOP)/6_final_slow.spef
+PIN_EDGE_SPEF_typ = $(PIN_EDGE_TOP)/6_final.spef
+PIN_EDGE_SPEF_fast = $(PIN_EDGE_TOP)/6_final_fast.spef
+PIN_EDGE_VALUE := $(shell sed -n 's/^export CLOCK_PIN_EDGE = //p' flow/beam_part.mk)
+pin_edge = DATABASE=$(PIN_EDGE_TOP)/6_final.odb SPEF=$(PIN_EDGE_SPEF_$(1)) SDC=constraints/lambro_dbf_func.sdc \
+    LIBS="$(PIN_EDGE_STD_$(1)) $(PIN_EDGE_PART)/beam_part_$(1).lib" CORNER=$(1) EDGE="$(PIN_EDGE_VALUE)" \
+    REPORT=$(2) $(3) openroad -exit -no_splash -threads 2 tests/clocks/pin_edge.tcl
+.PHONY: pin-edge pin-edge-bad
+pin-edge:
+	@mkdir -p $(REPORT_DIR) $(REPORT_WORK)
+	@status=0; $(foreach corner,slow typ fast,\
+	    $(call pin_edge,$(corner),$(REPORT_WORK)/pin_edge_$(corner).txt) > $(REPORT_WORK)/pin_edge_$(corner).log 2>&1 \
+	        || status=1; tail -n 1 $(REPORT_WORK)/pin_edge_$(corner).log;) \
+	cat $(foreach corner,slow typ fast,$(REPORT_WORK)/pin_edge_$(corner).txt) > $(REPORT_DIR)/pin_edge.txt; exit $$status
+
+# u_beam0's clk_half driver made an sg13g2_buf_1
+pin-edge-bad:
+	@mkdir -p $(REPORT_BAD)
+	! $(call pin_edge,slow,$(REPORT_BAD)/pin_edge.txt,DAMAGE=u_beam0/clk_half) > $(REPORT_BAD)/pin_edge.log 2>&1
+	@grep -q "^PIN EDGE FAIL slow: .* slower than the views" $(REPORT_BAD)/pin_edge.log \
+	    || { cat $(REPORT_BAD)/pin_edge.log; echo "pin_edge.tcl missed the weak driver"; exit 1; }
+	@echo "pin_edge.tcl failed on the weakened pin driver, as it must"

@@ -17,7 +17,7 @@ part_spef = $(or $(FLAT_SPEF),$(call run_spef,$(PART_RUN),$(1)))
 
 SIGNOFF_STEPS := signoff-beam_part signoff-lambro_dbf flat-timing clock-skew-flat clock-skew-flat-beam_part \
     partition-utilization hold-buffer-area scan-shift fourstate input-latency reset-alone \
-    crossing-skew hold-buffer-report antenna-strict clock-cells
+    crossing-skew hold-buffer-report antenna-strict clock-cells spare-hookup pin-edge
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(LEVELS)) \
     flat-timing flat-timing-beam_part flat-timing-bad \
@@ -85,6 +85,10 @@ STEP_INPUTS_hold-buffer-report := $(STEP_INPUTS_hold-buffer-area) scripts/hold_b
 STEP_INPUTS_antenna-strict := build/lambro_dbf/6_final.sha scripts/antenna_strict.py
 STEP_INPUTS_clock-cells := build/beam_part/6_final.sha build/lambro_dbf/6_final.sha scripts/clock_cells.py
 STEP_INPUTS_reset-alone := $(wildcard rtl/*) scripts/reset_alone.py $(wildcard tests/reset/*) model/lambro_model.py
+STEP_INPUTS_spare-hookup := build/beam_part/6_final.sha build/lambro_dbf/6_final.sha scripts/spare_hookup.py \
+    scripts/check_floorplan.py flow/scan.py flow/session.py flow/flow.mk flow/beam_part.mk flow/lambro_dbf.mk
+STEP_INPUTS_pin-edge := build/beam_part/views.sha build/lambro_dbf/6_final.sha tests/clocks/pin_edge.tcl flow/beam_part.mk \
+    constraints/lambro_dbf_func.sdc
 
 # Order among the steps; the flow's own targets check their stamps first
 $(CHECKS)/signoff-beam_part.sha: views-beam_part
@@ -92,6 +96,8 @@ $(CHECKS)/signoff-lambro_dbf.sha: final-lambro_dbf
 $(CHECKS)/partition-utilization.sha $(CHECKS)/scan-shift.sha: final-beam_part
 $(CHECKS)/hold-buffer-area.sha $(CHECKS)/scan-shift.sha: final-lambro_dbf
 $(CHECKS)/hold-buffer-report.sha $(CHECKS)/antenna-strict.sha $(CHECKS)/clock-cells.sha: final-lambro_dbf
+$(CHECKS)/spare-hookup.sha: final-beam_part final-lambro_dbf
+$(CHECKS)/pin-edge.sha: final-lambro_dbf
 $(CHECKS)/clock-skew-flat-beam_part.sha: $(CHECKS)/signoff-beam_part.ok
 $(CHECKS)/flat-timing.sha $(CHECKS)/clock-skew-flat.sha $(CHECKS)/crossing-skew.sha: $(CHECKS)/signoff-beam_part.ok \
     $(CHECKS)/signoff-lambro_dbf.ok

@@ -287,7 +287,8 @@ class Check:
 
     def spares(self):
         """Spare cells wait, idle, for a metal-only change. Each group holds
-        the level's SPARE_CELLS; no spare may be in a chain, have a clock
+        the level's SPARE_CELLS, less the flop where no register lies within
+        SPARE_REACH of the group; no spare may be in a chain, have a clock
         pin on a clock, or have an input that a tie cell does not hold."""
         sources = {source: domain for domain, source in
                    (item.split(":") for item in self.settings["SCAN_DOMAINS"].split())}
@@ -304,6 +305,16 @@ class Check:
             self.miss(f"no spare cells (prefix {scan.SPARE_PREFIX})")
             return
 
+        reach = float(self.settings.get("SPARE_REACH", "0") or 0)
+        if reach <= 0:
+            self.miss("SPARE_REACH is not set")
+            return
+        flops = {master for master in wanted if master in scan.SCAN_FLOPS}
+        registers = []
+        for inst in self.block.getInsts():
+            if inst.getMaster().getName() in scan.SCAN_FLOPS and not inst.getName().startswith(scan.SPARE_PREFIX):
+                box = inst.getBBox()
+                registers.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
         print(f"     spares ({scan.SPARE_PREFIX}*) are kept for metal-only changes: inputs on tie cells, "
               f"outputs open, clocks tied low, on no chain")
         before = len(self.misses)
@@ -323,10 +334,18 @@ class Check:
                         self.spare_input(inst, iterm, sources)
                 if inst.getName() in self.chained:
                     self.miss(f"spare {name(inst)} is in scan chain {self.chained[inst.getName()]}")
-            for master, count in wanted.items():
-                if have.get(master, 0) != count:
-                    self.miss(f"spare group {group} has {have.get(master, 0)} {master}, not {count}")
             boxes = [inst.getBBox() for inst in insts]
+            # A group with no register within reach has no flop (flow/spares.py)
+            middle = ((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                      (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2)
+            nearest = min((abs(x - middle[0]) + abs(y - middle[1]) for x, y in registers), default=None)
+            unserved = nearest is None or self.um(nearest) > reach
+            for master, count in wanted.items():
+                if master in flops and unserved:
+                    count = 0
+                if have.get(master, 0) != count:
+                    self.miss(f"spare group {group} has {have.get(master, 0)} {master}, not {count}"
+                              + (" (no register within reach)" if master in flops and unserved else ""))
             tied = sum(count for master, count in have.items() if master in TIE_CELLS)
             print(f"     {scan.SPARE_PREFIX}{group}_*: {len(insts) - tied} cells and {tied} tie cells in "
                   f"({self.um(min(b.xMin() for b in boxes)):.1f} {self.um(min(b.yMin() for b in boxes)):.1f}) to "

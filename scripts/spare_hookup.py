@@ -81,23 +81,6 @@ def upstream(net):
     return None
 
 
-def gated(net):
-    """Whether a clock gate of the design stands between a clock net and its domain's source."""
-    while net is not None:
-        if any(bterm.getName() in sources for bterm in net.getBTerms()):
-            return False
-        source = scan.driver(net)
-        if source is None:
-            return True
-        cell = source.getInst()
-        if plain_name(cell.getName()) in sources:
-            return False
-        if cell.getMaster().findMTerm("GCLK") is not None or cell.findITerm("A") is None:
-            return True
-        net = cell.findITerm("A").getNet()
-    return True
-
-
 # Functional registers and their domains
 registers, strays = {}, []
 spares = [inst for inst in block.getInsts()
@@ -120,7 +103,7 @@ for inst in spares:
         fail(f"spare flop {plain_name(inst.getName())} ({inst.getMaster().getName()}) has no pin {', '.join(missing)}")
 
 # Clock leaves, reset nets, chain flops and scan enable nets
-leaves, resets, chained, enables = [], {}, [], {}
+leaves, resets, chained, enables, points = [], {}, [], {}, []
 for net in block.getNets():
     clocked = [iterm.getInst().getName() for iterm in net.getITerms()
                if iterm.getMTerm().getName() == "CLK" and iterm.getInst().getName() in registers]
@@ -129,7 +112,16 @@ for net in block.getNets():
         domains = {registers[name][1] for name in clocked}
         if len(domains) != 1:
             fail(f"clock leaf {plain_name(net.getName())} drives registers of {sorted(domains)}")
-        leaves.append((domains.pop(), gated(net), loads(net), source.getInst(), centre(source.getInst())))
+        leaves.append((domains.pop(), scan.gated(net, sources), loads(net), source.getInst(),
+                       centre(source.getInst())))
+    elif source is not None and is_tree_cell(source.getInst()) and not list(net.getBTerms()) \
+            and not any(iterm.isInputSignal() for iterm in net.getITerms()):
+        # A clock point: a tree buffer that the tree stage built for a spare
+        # group and left with no load, found as a clock by tracing it back
+        domain, inverted = scan.net_domain(net, sources)
+        if domain is not None and not inverted:
+            points.append(net.getName())
+            leaves.append((domain, scan.gated(net, sources), 0, source.getInst(), centre(source.getInst())))
 for name, (inst, domain, place) in registers.items():
     net = inst.findITerm("RESET_B").getNet() if inst.findITerm("RESET_B") else None
     if net is None:
@@ -211,12 +203,15 @@ lines = [f"Spare flop hookup of {args.level} in {args.database}", "",
          "flop is the one the spare would follow.",
          "A domain counts where one of its registers lies within reach, and the domain of the nearest register "
          "always counts.",
-         "Leaves behind a clock gate of the design " + ("count too." if args.gated else "are left out."), ""]
+         "Leaves behind a clock gate of the design " + ("count too." if args.gated else "are left out."),
+         f"A clock point is a tree buffer with no load, a leaf that the tree stage kept for a spare group "
+         f"({len(points)} found).", ""]
 lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in [header] + rows]
 lines += ["", f"{len(spares)} spare flops, {len(failures)} without a hookup"]
 for domain in domain_names:
     own = [leaf for leaf in leaves if leaf[0] == domain]
-    lines.append(f"{domain}: {len(own)} leaves, {sum(1 for leaf in own if leaf[1])} gated, "
+    lines.append(f"{domain}: {len(own)} leaves ({sum(1 for leaf in own if leaf[2] == 0)} clock points with no load), "
+                 f"{sum(1 for leaf in own if leaf[1])} gated, "
                  f"{sum(1 for leaf in open_leaves if leaf[0] == domain)} open to a spare, "
                  f"{sum(1 for entry in chained if entry[0] == domain)} chain flops")
 lines += [f"worst {kind}: {span:.1f} um" for kind, span in sorted(worst.items())]

@@ -1,5 +1,7 @@
 # A copy of a final database in which every clock leaf near one spare flop
-# drives 8 loads, the fanout limit, so that no leaf there has room for it
+# drives 8 loads, the fanout limit, so that no leaf there has room for it;
+# a buffer with no load at all (the tree stage's clock point for a spare
+# group) is filled too
 #   openroad -python -exit -no_splash -threads 2 tests/layout/fill_clock_leaves.py DATABASE COPY SPARE [REACH]
 import sys
 
@@ -32,7 +34,8 @@ for net in list(block.getNets()):
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
     clocked = any(iterm.getMTerm().getName() == "CLK" and iterm.getInst().getMaster().getName().startswith("sg13g2_sdf")
                   and not iterm.getInst().getName().startswith("spare_") for iterm in net.getITerms())
-    if not clocked or len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+    idle = not any(iterm.isInputSignal() for iterm in net.getITerms()) and not list(net.getBTerms())
+    if not (clocked or idle) or len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
         continue
     x, y = centre(drivers[0].getInst())
     if (abs(x - origin[0]) + abs(y - origin[1])) / units > reach:

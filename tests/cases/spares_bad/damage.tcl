@@ -1,5 +1,6 @@
 # A damaged copy of the placed partition: one spare gate loses an input,
-# one spare flop is clocked by clk_main and another joins a scan chain
+# one spare flop is clocked by clk_main, another joins a scan chain, and a
+# group with registers within reach loses its flop
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
@@ -53,4 +54,11 @@ foreach inst [$block getInsts] {
     [$inst findITerm SCD] connect $spliced
     break
 }
+# A group within reach of registers without its flop
+set dropped [lindex $flops 2]
+foreach iterm [$dropped getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { detach $iterm }
+}
+puts "dropping [$dropped getName]"
+odb::dbInst_destroy $dropped
 write_db $::env(DAMAGED)
