@@ -114,10 +114,11 @@ for net in block.getNets():
             fail(f"clock leaf {plain_name(net.getName())} drives registers of {sorted(domains)}")
         leaves.append((domains.pop(), scan.gated(net, sources), loads(net), source.getInst(),
                        centre(source.getInst())))
-    elif source is not None and is_tree_cell(source.getInst()) and not list(net.getBTerms()) \
-            and not any(iterm.isInputSignal() for iterm in net.getITerms()):
-        # A clock point: a tree buffer that the tree stage built for a spare
-        # group and left with no load, found as a clock by tracing it back
+    elif source is not None and is_tree_cell(source.getInst()) and source.getInst().isDoNotTouch() \
+            and not list(net.getBTerms()) and not any(iterm.isInputSignal() for iterm in net.getITerms()):
+        # A clock point: a tree buffer that the route stage left with no load
+        # and dont_touch once a spare group's stand-in sink was deleted, found
+        # as a clock by tracing it back
         domain, inverted = scan.net_domain(net, sources)
         if domain is not None and not inverted:
             points.append(net.getName())
@@ -204,7 +205,7 @@ lines = [f"Spare flop hookup of {args.level} in {args.database}", "",
          "A domain counts where one of its registers lies within reach, and the domain of the nearest register "
          "always counts.",
          "Leaves behind a clock gate of the design " + ("count too." if args.gated else "are left out."),
-         f"A clock point is a tree buffer with no load, a leaf that the tree stage kept for a spare group "
+         f"A clock point is a tree buffer with no load and dont_touch, a leaf that the tree stage kept for a spare group "
          f"({len(points)} found).", ""]
 lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in [header] + rows]
 lines += ["", f"{len(spares)} spare flops, {len(failures)} without a hookup"]
