@@ -5,7 +5,8 @@ import re
 
 import odb
 
-from session import (DIODE, Clock, antenna_nets, block, diode_gap, gap, place_beside, protect_inputs, setting, start,
+from session import (DIODE, Clock, antenna_nets, block, database_name, diode_gap, gap, legalize_alone, place_beside,
+                     plain_name, protect_inputs, setting, start,
                      tcl, to_dbu)
 from detour import detour_crossings
 from stray import adopt_strays
@@ -88,6 +89,57 @@ def release_regions():
                 group.removeInst(inst)
             odb.dbGroup_destroy(group)
         odb.dbRegion_destroy(region)
+
+
+def violating_pins(path):
+    """(net, pin) of each gate pin that check_antennas marks VIOLATED."""
+    found, net, pin = [], None, None
+    with open(path) as handle:
+        for line in handle:
+            heading = re.match(r"^Net:\s+(\S+)", line)
+            if heading:
+                net, pin = heading.group(1), None
+                continue
+            entry = re.match(r"^\s+Pin:\s+(\S+)", line)
+            if entry:
+                pin = entry.group(1)
+            elif "(VIOLATED)" in line:
+                if net is None or pin is None:
+                    raise RuntimeError(f"a violation in {path} under no net and pin")
+                if (net, pin) not in found:
+                    found.append((net, pin))
+    return found
+
+
+def upsize_gates(path):
+    """Each gate whose pin still breaks the rule once the diode rounds are
+    done takes its cell's next drive strength, whose inputs have about twice
+    the gate area. In run 18's partition the second round left
+    result_v[40] at 205 against 200 at u_correct/_18640_/A2, the end of a
+    250 um run on Metal2, and neither the router's diodes nor one placed
+    beside the gate joined that run below Metal3. Returns the cells
+    resized, as (instance, old cell, new cell)."""
+    database = block().getDataBase()
+    avoided = setting("DONT_USE", "").split()
+    resized = []
+    for _, pin_name in violating_pins(path):
+        inst_name = pin_name.rpartition("/")[0]
+        gate = block().findInst(database_name(plain_name(inst_name)))
+        if gate is None:
+            raise RuntimeError(f"no instance {inst_name} to resize for its antenna ratio")
+        if any(gate.getName() == name for name, _, _ in resized):
+            continue
+        old = gate.getMaster().getName()
+        family = re.match(r"^(sg13g2_\w+?)_(\d+)$", old)
+        choices = [f"{family.group(1)}_{drive}" for drive in (2, 4, 8) if drive > int(family.group(2))] if family else []
+        bigger = next((database.findMaster(name) for name in choices
+                       if database.findMaster(name) is not None and name not in avoided), None)
+        if bigger is None or not gate.swapMaster(bigger):
+            raise RuntimeError(f"no larger drive of {old} for {pin_name}")
+        resized.append((gate.getName(), old, bigger.getName()))
+        print(f"upsize_gates: {gate.getName()} {old} to {bigger.getName()} for {pin_name}")
+    legalize_alone([block().findInst(name) for name, _, _ in resized], fix=False)
+    return resized
 
 
 def drop_clock_points(reports):
@@ -203,6 +255,16 @@ def main():
         tcl(f"detailed_route -output_drc {reports}/drc.rpt -verbose 1")
         antennas = antenna_nets(f"{reports}/antenna.rpt")
         clock.lap(f"antenna round {rounds}")
+    resized = []
+    if antennas:
+        # Larger gates, and the router once more
+        tcl("remove_fillers")
+        resized = upsize_gates(f"{reports}/antenna.rpt")
+        tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
+        tcl("global_connect")
+        tcl(f"detailed_route -output_drc {reports}/drc.rpt -verbose 1")
+        antennas = antenna_nets(f"{reports}/antenna.rpt")
+        clock.lap("antenna gates")
 
     for blockage in blockages:
         odb.dbObstruction_destroy(blockage)
@@ -215,7 +277,8 @@ def main():
     diodes = sum(1 for inst in block().getInsts() if inst.getMaster().getName() == DIODE)
     summary = {"edge_diodes": edge_diodes, "edge_diode_gap_um": edge_gap, "input_diodes": input_diodes,
                "input_diode_gap_um": diode_gap(), "detour_buffers": len(detoured), "overflow": excess,
-               "router_markers": markers, "antenna_nets": antennas, "antenna_rounds": rounds, "diodes": diodes,
+               "router_markers": markers, "antenna_nets": antennas, "antenna_rounds": rounds, "antenna_gates": resized,
+               "diodes": diodes,
                "clock_points": len(points), "clock_points_with_no_load": sum(1 for entry in points
                                                                              if entry["loads_left"] == 0)}
     with open(os.path.join(reports, "summary.json"), "w") as handle:
