@@ -272,3 +272,67 @@ below.
      - low
      - as R2-10
      - ``make flat-timing`` (func and shift, fast)
+
+Spare clock points
+------------------
+
+The change that answers R2-6 and R2-10 (stand-in sinks at the spare
+flops, flopless groups where no register is within reach, and the
+clock-pin edge in the partition's views) was reviewed by a reviewer with
+no part in it, who read the code of every stage that the change touches
+and worked both levels' clock domains, both corners, scan shift and the
+repair steps through it. It found nothing that breaks a later stage or a
+check: route, ECO and final repair leave an unloaded ``dont_touch``
+buffer alone, and neither ``scripts/clock_cells.py``, ``scripts/scan_shift.py``
+nor the flat scripts trip on one. The findings below were not all run
+against a build by the reviewer; the last column says what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 29 29
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-16
+     - ``make spare-hookup`` judges a clock point by distance and free slots only, so nothing times when the clock arrives there. A stand-in that the builder left beside a clock gate or an SRAM clock pin, or far from its leaf, gets a ``clkpt_`` buffer one stage off the tree's balance
+     - medium
+     - ``tests/clocks/clock_points.py`` reports each domain's clock points against its registers from the tree stage's latencies, which still hold the stand-ins; the arrival at a clock point after the final extraction is not timed
+     - run 18's report ``clock_points_*.txt``; open for the final extraction
+   * - R2-17
+     - The partition's g20 and g21 lie in the side strip beside the middle macro, where run 17 had no clk_half sink, so their stand-ins make a new band tap whose balance chain then serves two clock points and nothing else
+     - low
+     - kept: the chain balances those points with the band's registers, which is what a later flop there needs; its cells are counted in the run record
+     - ``clock_taps`` and ``clock_delay_cells`` in the tree stage's summary
+   * - R2-18
+     - The stand-ins are registers while the tree stage runs, so they count in the balance passes' means and can be the reference pin of the port budgets' mean arrival (three of the top's 18 clk_main sinks)
+     - low
+     - kept; the route stage reads the constraints only after deleting them, so every later stage and sign-off counts from the design's registers alone
+     - ``make flat-timing`` and ``make clock-means`` on the final pair
+   * - R2-19
+     - ``make spare-hookup`` counted any unloaded tree buffer that traces to an ungated clock as a clock point with eight free slots, so an orphaned buffer of the tree would pass
+     - low
+     - the buffer must also carry ``dont_touch``, which the route stage gives only to a clock point (``1e1cde5``)
+     - ``make spare-hookup``; no bad twin has an orphaned buffer
+   * - R2-20
+     - The views take one worst edge per corner for both early and late latency, so partition-to-top hold and setup into the partition read a few picoseconds optimistic where a pin sees a faster edge (117 ps against 130 at the slow corner), and ``make pin-edge`` fails only on a slower one
+     - low
+     - kept; the top's own figures come from flat timing, which sees each pin's edge
+     - ``make flat-timing``, ``make pin-edge``
+   * - R2-21
+     - The flow decides that a group has no register within reach from its grid centre after global placement, counting every flop, and ``make check-floorplan`` decides it from the middle of the group's cells after legalization, counting scan flops, so a group near 225 um could be judged differently (the top's g14 stands 247 um from its nearest register)
+     - low
+     - kept; the check fails on any difference, so it cannot pass a group that the flow judged the other way
+     - ``make check-floorplan``
+   * - R2-22
+     - Each stand-in is placed on its spare flop, so the tree stage's legalizer may move the spare cells of that group
+     - low
+     - kept; the spare groups stay within the reach that ``make spare-hookup`` measures on the final layout
+     - ``make spare-hookup``
+   * - R2-23
+     - ``make pin-edge-bad`` and ``make spare-hookup-bad`` need a built pair, so ``make ci`` does not run them, and ``make check-spares-bad`` has no case of a flop in a group without a register in reach
+     - low
+     - each was run once and failed as it must (run 18's record); the missing case is listed
+     - by hand on a built pair

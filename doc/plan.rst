@@ -745,12 +745,18 @@ puts a stand-in sink (an ``sg13g2_sdfrbpq_1`` named ``clock_point_*``) at
 the spare flop for each such domain, on the clock net of that domain's
 nearest ungated register (``flow/cts.py``). The builder clusters it with
 the registers nearby, or gives it a leaf of its own where there are none,
-and balances it with the rest. The route stage deletes the stand-ins before
-it reads the constraints (``flow/route.py``), so that each leaf that held
-one keeps a free slot at the group, balanced with its domain. A leaf that a
-stand-in alone made keeps its buffer with no load and ``dont_touch``, and
-``make spare-hookup`` counts such a buffer as a leaf of its domain with
-eight free slots. The stage writes ``5_2_route/clock_points.json``.
+and balances it with the rest. Where the builder leaves a stand-in on a
+net above the leaves, or in a leaf whose buffer stands more than two thirds
+of the reach (150 um) away, the stand-in gets an ``sg13g2_buf_4`` of its
+own beside it (``clkpt_*``), fed from that net or from the net above its
+leaf. The route stage deletes the stand-ins before it reads the
+constraints (``flow/route.py``), so that each leaf that held one keeps a
+free slot at the group. A buffer that a stand-in alone loaded keeps no
+load and gets ``dont_touch``, and ``make spare-hookup`` counts such a
+buffer as a leaf of its domain with eight free slots. The stage writes
+``5_2_route/clock_points.json``, and ``tests/clocks/clock_points.py``
+reports how far the clock points arrive from their domain's registers at
+the tree stage.
 
 Area
 ~~~~

@@ -259,7 +259,11 @@ def main():
     if antennas:
         # Larger gates, and the router once more
         tcl("remove_fillers")
+        # The moved gate's nets need guides again, or the router loses
+        # their pins (DRT-0206 in run 18)
+        tcl("global_route -start_incremental")
         resized = upsize_gates(f"{reports}/antenna.rpt")
+        tcl("global_route -end_incremental")
         tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
         tcl("global_connect")
         tcl(f"detailed_route -output_drc {reports}/drc.rpt -verbose 1")
