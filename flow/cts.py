@@ -681,9 +681,9 @@ def clock_points():
 def place_clock_points(points):
     """A stand-in that the builder left on a net above the leaves, or in a
     leaf whose buffer lies farther than STAND_IN_REACH of SPARE_REACH from
-    it, gets a buffer of its own beside it: fed by that net, or by the net
-    above its far leaf. Once the route stage deletes the stand-in, that
-    buffer is the group's clock point, with no load."""
+    it, gets a buffer of its own beside it, fed by that net. Once the route
+    stage deletes the stand-in, that buffer is the group's clock point,
+    with no load."""
     reach = to_dbu(STAND_IN_REACH * setting("SPARE_REACH", 0.0, float))
     placed = []
     for point in points:
@@ -697,7 +697,10 @@ def place_clock_points(points):
         span = abs(box.xCenter() - x) + abs(box.yCenter() - y)
         if leaf and span <= reach:
             continue
-        feed = source.getInst().findITerm("A").getNet() if leaf else net
+        # The buffer takes the stand-in's place on its own net, so no net
+        # gains a load: fed from the net above a far leaf, four of them put
+        # ten loads on the top's clkbuf_4_12_0_clk_half (run 18's sign-off)
+        feed = net
         label = CLOCK_POINT_BUFFER_PREFIX + point.getName()[len(CLOCK_POINT_PREFIX):]
         _, branch = add_buffer(CLOCK_POINT_BUFFER, label, feed, (box.xCenter(), box.yMin()))
         term.disconnect()
