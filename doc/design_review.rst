@@ -200,8 +200,8 @@ finding.
    * - R2-6
      - The top's spares hold exactly ECO 1's 12 flops, and a spare flop must also be hung on a clock leaf, given a reset and stitched into a chain, which the plan does not describe
      - low
-     - open. ``scripts/spare_hookup.py`` now finds, for each spare flop, an ungated clock leaf with a free fanout slot in each nearby domain, a reset net, a chain neighbour and a scan enable net within 225 um. On runs 16 and 17 it fails for 7 of the partition's 24 spare flops and 9 of the top's 16, so only 7 of the top's spare flops could take part in a change, against ECO 1's 12. A trial with the tree builder's clusters cut from 8 to 7 sinks, on run 17's placements, left 5 and 7 without a hookup: beside full leaves, the misses are the few ungated leaves at the top (5 for clk_main along 3.9 mm), regions of the partition whose clk_half registers all sit behind clock gates, and groups with no register within reach (the partition's g23, the top's g14 and g15). The fix needs a clock point per group and domain that the trees provide for the spares, and waits for the next base
-     - ``make spare-hookup``, which fails (listed as open in the README); ``make spare-hookup-bad`` fails on a partition whose clock leaves near one spare flop were filled to 8 loads
+     - fixed on main. ``scripts/spare_hookup.py`` finds, for each spare flop, an ungated clock leaf with a free fanout slot in each nearby domain, a reset net, a chain neighbour and a scan enable net within 225 um. On runs 16 and 17 it failed for 7 of the partition's 24 spare flops and 9 of the top's 16, and a trial with clusters of 7 sinks still left 5 and 7. A group with no register within reach now gets no flop (the partition's g23, the top's g14 and g15), and the tree stage puts a stand-in sink at each spare flop for each domain it serves, which the route stage deletes (plan, section Clock points). Run 18 finds a hookup for all 23 of the partition's spare flops and all 14 of the top's, against ECO 1's 12, but its top failed sign-off on a clock point's fanout (R2-25), so the fix is not yet in a signed-off release
+     - ``make spare-hookup`` (a step of ``make signoff``); ``make spare-hookup-bad`` fails on a partition whose clock leaves and clock points near one spare flop were filled to 8 loads
    * - R2-7
      - The clock and spare changes had not been built together, and no flat check had seen the new trees across both levels
      - low
@@ -245,8 +245,8 @@ below.
    * - R2-10
      - One buf_16 now drives two 494 um runs to the partition pins, so the pins see a 117 to 130 ps edge at the slow corner and 78 to 88 ps at typical, against 31 to 36 ps before. The partition was hardened with a buf_8 on these ports and its views give a scalar clock latency, so neither its sign-off nor the top's alignment sees the slower edge, which adds 0.05 ns (slow) and 0.02 ns (fast) inside each partition. Sign-off's 150 ps clock slew check counts register pins only, not the partitions' clock pins
      - medium
-     - open; the partition's constraints should carry the top's worst pin edge per corner in place of the buf_8, so that its views and checks see it, and the flat report should bound the pin slew
-     - flat timing sees the real edge (``make clock-skew-flat``, ``make flat-timing``); the views and the partition's sign-off do not
+     - the partition's views take the top's worst pin edge at each corner (``CLOCK_PIN_EDGE``: 0.130, 0.089 and 0.066 ns at slow, typical and fast, from run 17's extracted top), so their arcs and mean latencies include it; the slow view's means moved by +0.07 ns. Sign-off's constraint rules want a driving cell on every port, so the partition's own constraints and sign-off keep the ``buf_8``, and about 0.05 ns inside the partition is still seen there only by flat timing
+     - ``make pin-edge`` (a step of ``make signoff``) fails on a built top whose partition pins see a slower edge than the views, and ``make pin-edge-bad`` on a top whose u_beam0 clk_half driver was made a ``buf_1``; flat timing sees each pin's real edge
    * - R2-11
      - The partition pins of u_beam0 and u_beam1 now see clk_main 0.106 ns after clk_half (slow), against the 0.15 ns window, while the pins were balanced to 0.003 ns on the placement estimate. The extracted ``clk_main_gated_trunk_0_1`` drives 0.156 pF against 0.100 pF on its twin ``trunk_1_1``, an asymmetry of routing
      - medium
@@ -336,3 +336,14 @@ against a build by the reviewer; the last column says what covers each.
      - low
      - each was run once and failed as it must (run 18's record); the missing case is listed
      - by hand on a built pair
+   * - R2-24
+     - The builder hung the partition's clk_main stand-in of g0 on a net above the leaves together with the lane register ``product_ir[13]``, and once the stand-in moved to its own buffer that register stayed there, 0.10 ns ahead of the other clk_main registers at the slow corner
+     - low
+     - kept; the partition's clk_main skew at the tree stage rose from 0.039 to 0.132 ns, within the 0.65 ns limit
+     - ``make clock-skew-flat``, ``tests/clocks/clock_points.py``
+   * - R2-25
+     - Run 18's top fed the clock points of g8, g9, g12 and g13 from the net above their far leaf, so ``clkbuf_4_12_0_clk_half`` drove ten loads against Liberty's eight, and the top's sign-off failed on fanout
+     - high
+     - each clock point's buffer now takes its stand-in's place on the stand-in's own net, so no net gains a load (``flow/cts.py``, after run 18); rerun on run 18's top placement, the tree stage left no net over eight loads, but it is not yet built through sign-off
+     - sign-off's electrical check; the next ``make signoff``
+

@@ -748,8 +748,9 @@ the registers nearby, or gives it a leaf of its own where there are none,
 and balances it with the rest. Where the builder leaves a stand-in on a
 net above the leaves, or in a leaf whose buffer stands more than two thirds
 of the reach (150 um) away, the stand-in gets an ``sg13g2_buf_4`` of its
-own beside it (``clkpt_*``), fed from that net or from the net above its
-leaf. The route stage deletes the stand-ins before it reads the
+own beside it (``clkpt_*``), which takes the stand-in's place on its net,
+so that no net gains a load (run 18's top fed four from the net above their
+leaf, which then drove ten, and failed sign-off). The route stage deletes the stand-ins before it reads the
 constraints (``flow/route.py``), so that each leaf that held one keeps a
 free slot at the group. A buffer that a stand-in alone loaded keeps no
 load and gets ``dont_touch``, and ``make spare-hookup`` counts such a
@@ -758,17 +759,29 @@ buffer as a leaf of its domain with eight free slots. The stage writes
 reports how far the clock points arrive from their domain's registers at
 the tree stage.
 
+In run 18 the partition has 29 stand-ins, of which 9 got a buffer of their
+own and 12 left a buffer with no load; the top has 27, 18 and 19. At the
+tree stage the partition's clock points arrive within 0.025 ns before and
+0.097 ns after the mean of their domain's registers at the slow corner,
+and the top's at most 0.251 ns after it (clk_half, whose registers span
+0.202 ns), and ``make spare-hookup`` finds a hookup for all 23 of the partition's
+spare flops and all 14 of the top's. The change of feed after run 18 moves
+some clock points of the top one buffer later. The partition's g20 and g21 bring
+clk_half into the side strip beside the middle macro, which had no clk_half
+register, so that band gets a tap and a balance chain of its own (design
+review R2-17).
+
 Area
 ~~~~
 
 ============================  ======================  ======================
-Figure (run 16)               Partition               Top
+Figure (run 18)               Partition               Top
 ============================  ======================  ======================
-Groups                        24                      16
-Spare cells and tie cells     264 and 72              224 and 64
-Area                          4,311 um2               3,310 um2
-Share of placed cell area     0.86%                   1.43%
-Utilization at placement      51.03%                  29.07%
+Groups                        24 (23 with a flop)     16 (14 with a flop)
+Spare cells and tie cells     263 and 72              222 and 62
+Area                          4,248 um2               3,168 um2
+Share of placed cell area     0.85%                   1.37%
+Utilization at placement      51.02%                  29.04%
 Utilization, final            57.38% (54 to 58%)      not budgeted
 ============================  ======================  ======================
 

@@ -279,3 +279,13 @@ standard-cell area in um2.
      - 0
      - pass
      - 563,534 (partition), 269,491 (top)
+   * - `18 <18-release-2.1.rst>`_
+     - ``6b836b3``
+     - both
+     - release 2.1 build: spare flops hooked up at both levels (23 of 23, 14 of 14) and the views' clock-pin edge; partition SIGNOFF PASS (29 checks); the top's sign-off failed on one clock buffer with fanout 10 (fixed on main after it, not built); the route stage's antenna gate resize added after two stopped builds
+     - +0.212 partition in sign-off
+     - 0
+     - +0.080 partition in sign-off, fast
+     - 0
+     - pass (partition)
+     - partition 57.43% utilization

@@ -21,10 +21,20 @@ weaknesses that were frozen with release 1.1. Run 17 built it from a clean
 clone of commit `f7c7063` with one `make signoff` (1 h 46 min at eight
 threads), and both levels printed SIGNOFF PASS with every own check of
 `make signoff` passing; `make release` and `make handoff` passed on that
-build (section Release 2.0). One own check run apart, `make
-spare-hookup`, fails: fewer spare flops can be clocked than the plan's
-sizing assumed (open items). Release 1.2 is its predecessor and is rebuilt from commit
-`6509df7` (section Release 1.2).
+build (section Release 2.0). On that build `make spare-hookup` fails:
+fewer spare flops can be clocked than the plan's sizing assumed. Release
+1.2 is its predecessor and is rebuilt from commit `6509df7` (section
+Release 1.2).
+
+Release 2.1, which fixes that and gives the partition's views the top's
+clock-pin edge, is not yet signed off. Run 18 (`runs/18-release-2.1.rst`)
+built it with `make signoff`: the partition signed off, every own check
+that ran passed, `make spare-hookup` found all 23 of each partition's and
+all 14 of the top's spare flops hooked up, and `make pin-edge` passed, but
+the top's sign-off failed on one clock buffer driving ten loads against
+eight (design review R2-25). The fix is on main and has not been built
+through sign-off, so the flat checks, `make release` and `make handoff`
+of release 2.1 have not run (open items).
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
@@ -76,7 +86,7 @@ beams per chip) was chosen as the nearest (run 01).
 | Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures in `runs/signoff.csv` (commit `3d330d1`); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/17/*_release.txt` |
 | Hand-off | `make handoff` on run 17's build at `3d330d1`: 31 files in `build/handoff/`, manifest naming release 2.0, read back in OpenROAD and KLayout, written constraints timing as the project's within 1 ps, the top's 148 LEF pins equal to release 1.2's |
 | Integration notes | `doc/integration.rst` (figures of release 2.0) |
-| Open | the items below; none is a sign-off item. `signoff/pending` holds the project's own rows for the spare flops that cannot be hooked up (`spare-hookup:LEVEL`), which name no sign-off check |
+| Open | the items below; none is a sign-off item of release 2.0. The spare-flop hookup miss of release 2.0 is fixed on main, so `signoff/pending` is empty |
 
 | Change | Where |
 |---|---|
@@ -103,10 +113,11 @@ beams per chip) was chosen as the nearest (run 01).
 | Utilization, partition | 57.42% | 57.38% with 4,311 um2 of spares |
 | Spare cells | none | 24 groups per partition, 16 at the top |
 
-Main after `f7c7063` adds guards to the tree stage (R2-12, R2-13), which
-rerun on run 17's placements wrote byte-identical tree databases at both
-levels, so `make signoff` on main builds release 2.0's layout; the rest
-is checks, reports and documents.
+Main after `f7c7063` no longer builds release 2.0's layout: it adds the
+spare clock points, the views' clock-pin edge, the route stage's antenna
+gate resize and the hand-off name of release 2.1 (run 18). Release 2.0 is
+rebuilt by `make signoff` from a clean clone of `f7c7063`, then `make
+release` and `make handoff` there at `3d330d1` (run 17's record).
 
 The design review of the clock and spare-cell changes is in
 `doc/design_review.rst` (sections Release 2.0 review and Second clock
@@ -114,19 +125,26 @@ attempt, R2-1 to R2-15).
 
 Open items of release 2.0:
 
-- A spare flop cannot be hooked up for a metal-only change at 7 of the
-  partition's 24 groups and 9 of the top's 16, so the top's spares hold 7
-  usable flops against ECO 1's 12. Near those groups no ungated clock leaf
-  of a nearby domain has a free slot within the 225 um reach: the leaves
-  are full at the fanout limit of 8 or far apart, some partition regions
-  have only gated clk_half registers, and three groups have no register
-  within reach. Clusters of 7 sinks in a trial still left 5 and 7 groups
-  short. `make spare-hookup` fails on run 17's pair for that reason, and
-  the miss is listed here (R2-6).
-- The partitions' clock pins see a 117 to 130 ps edge at the slow corner,
-  since one buffer now drives two partition pins, and the partition's
-  views and sign-off assume a `buf_8` drive; about 0.05 ns inside each
-  partition is seen only by flat timing (R2-10, R2-15).
+- In release 2.0 a spare flop cannot be hooked up for a metal-only change
+  at 7 of the partition's 24 groups and 9 of the top's 16, so the top's
+  spares hold 7 usable flops against ECO 1's 12 (R2-6). Main fixes it with
+  flopless groups where no register is within reach and stand-in sinks
+  that make the trees leave a clock point at each spare flop, and run 18
+  hooked up every one, but its top failed sign-off on the fanout of one
+  clock point's feed (R2-25). The fix of that is on main, unbuilt; the
+  next `make signoff` of main, then `make release` and `make handoff`,
+  would make release 2.1.
+- In release 2.0 the partitions' clock pins see a 117 to 130 ps edge at
+  the slow corner, and the partition's views assume an ideal edge; about
+  0.05 ns inside each partition is seen only by flat timing (R2-10,
+  R2-15). On main the views take the top's edge at each corner and `make
+  pin-edge` checks it (run 18: 0.1281 ns against 0.130 at slow). The
+  partition's own sign-off keeps its `buf_8`, since sign-off wants a
+  driving cell on every port.
+- The clock points cost about 0.2 mW of clock power per level in run 18
+  (R2-17), and their arrival after the final extraction is not timed
+  (R2-16). The other findings of the clock-point review are R2-18 to
+  R2-24.
 - The clk_main and clk_half pins of u_beam0 and u_beam1 are reached
   0.100 ns apart against the 0.15 ns window, balanced on the placement
   estimate only (R2-11).
@@ -216,7 +234,8 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make handoff` | views for chip integration from the signed-off pair into `build/handoff/`, read back and checked (`doc/integration.rst`), the top's LEF pins compared with release 1.2's (`runs/reports/14/eco/lambro_dbf_pins.lef`) |
 | `make clock-skew-flat`, `make clock-skew-flat-beam_part` | flat insertion, skew (0.8 ns, and 0.65 ns inside a partition), crossings and partition pins, of the pair and of the partition alone (steps of `make signoff`) |
 | `make spare-reach` | the plan's spare reach table rebuilt from the slow Liberty, and the o21ai case timed in OpenSTA; fails when a row is more than 5 um off |
-| `make spare-hookup` | for each spare flop of both final levels, a clock leaf with a free slot, a reset, a chain neighbour and a scan enable within reach; fails on release 2.0 (open items) |
+| `make spare-hookup` | for each spare flop of both final levels, a clock leaf or clock point with a free slot, a reset, a chain neighbour and a scan enable within reach (a step of `make signoff`); fails on release 2.0, passes on run 18 |
+| `make pin-edge` | the edge at each partition clock pin of the final top at each corner, against the edge the partition's views take (a step of `make signoff`) |
 | `make clock-means` | mean clock arrival at the block's registers at each corner, flat (`runs/reports/RUN/clock_means.txt`) |
 | `make clock-cells` | the cells on every clock path of both levels, by type and by balance role; fails on a delay cell (report in `runs/reports/RUN/`) |
 | `make crossing-skew`, `make hold-buffer-report` | the two hand-off reports, written to `runs/reports/RUN/` |
