@@ -700,13 +700,12 @@ def place_clock_points(points):
         # The buffer takes the stand-in's place on its own net, so no net
         # gains a load: fed from the net above a far leaf, four of them put
         # ten loads on the top's clkbuf_4_12_0_clk_half (run 18's sign-off)
-        feed = net
         label = CLOCK_POINT_BUFFER_PREFIX + point.getName()[len(CLOCK_POINT_PREFIX):]
-        _, branch = add_buffer(CLOCK_POINT_BUFFER, label, feed, (box.xCenter(), box.yMin()))
+        _, branch = add_buffer(CLOCK_POINT_BUFFER, label, net, (box.xCenter(), box.yMin()))
         term.disconnect()
         term.connect(branch)
         placed.append({"stand_in": point.getName(), "buffer": label, "was_on": net.getName(),
-                       "leaf": leaf, "from_um": round(to_um(span), 1), "fed_by": feed.getName()})
+                       "leaf": leaf, "from_um": round(to_um(span), 1)})
         print(f"place_clock_points: {placed[-1]}")
     return placed
 

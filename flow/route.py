@@ -121,24 +121,25 @@ def upsize_gates(path):
     resized, as (instance, old cell, new cell)."""
     database = block().getDataBase()
     avoided = setting("DONT_USE", "").split()
-    resized = []
+    gates, resized = [], []
     for _, pin_name in violating_pins(path):
         inst_name = pin_name.rpartition("/")[0]
         gate = block().findInst(database_name(plain_name(inst_name)))
         if gate is None:
             raise RuntimeError(f"no instance {inst_name} to resize for its antenna ratio")
-        if any(gate.getName() == name for name, _, _ in resized):
+        if gate.getName() in {other.getName() for other in gates}:
             continue
         old = gate.getMaster().getName()
         family = re.match(r"^(sg13g2_\w+?)_(\d+)$", old)
         choices = [f"{family.group(1)}_{drive}" for drive in (2, 4, 8) if drive > int(family.group(2))] if family else []
-        bigger = next((database.findMaster(name) for name in choices
-                       if database.findMaster(name) is not None and name not in avoided), None)
+        masters = [database.findMaster(name) for name in choices if name not in avoided]
+        bigger = next((master for master in masters if master is not None), None)
         if bigger is None or not gate.swapMaster(bigger):
             raise RuntimeError(f"no larger drive of {old} for {pin_name}")
+        gates.append(gate)
         resized.append((gate.getName(), old, bigger.getName()))
         print(f"upsize_gates: {gate.getName()} {old} to {bigger.getName()} for {pin_name}")
-    legalize_alone([block().findInst(name) for name, _, _ in resized], fix=False)
+    legalize_alone(gates, fix=False)
     return resized
 
 
