@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench
 (``tb/lambro_dbf_tb.sv``) against a bit-exact reference model
-(``model/lambro_model.py``). Both were written from ``doc/interface.rst``
+(``model/lambro_model.py``). Both were written from *Lambro-DBF interface*
 without reading the RTL. The model turns a list of input beats, idle cycles
 and resets into the exact sequence of output words, and
 ``tests/cases/gen_cases.py`` writes each run's input beats and expected
@@ -48,7 +48,7 @@ Run                    What it covers
 =====================  ==================================================================
 
 An abandon can never come while the previous status word still waits to
-leave (Output records in ``doc/interface.rst``), so ``abandoned_dwells``
+leave (*Lambro-DBF interface*, section Output records), so ``abandoned_dwells``
 abandons as early as the bus allows after a status word is taken. Its
 headers follow the last samples at once, with no end beats. The word leaves
 38 clk_qtr cycles after the beat that takes it, and the abandon comes 65
@@ -90,7 +90,7 @@ and 1 are the partition's.
 
 We count the first cycle after a reset as the half cycle taken at the first
 clk_half edge after the reset's last low sample, which is how the reset table
-in ``doc/interface.rst`` counts S+11 for the clk_half domain. Every run is
+of *Lambro-DBF interface* counts S+11 for the clk_half domain. Every run is
 made twice. In the ``edge`` form the last low sample is on a clk_half edge,
 as the top releases ``rst_main_n`` (S+9). In the ``middle`` form it is on the
 main edge in the middle of a half cycle, as the top releases ``rst_half_n``
@@ -112,31 +112,47 @@ both                The access in the first cycle after the reset is taken,
 ==================  ===========================================================
 
 The interface gives no sums for the gates of a pulse that met a
-``rst_main_n`` reset, so for those gates only the framing is checked. We
-expect every gate's record to come, because the merge reads the partitions
-in step. ``make reset-alone-bad`` makes three damaged copies of the RTL at
+``rst_main_n`` reset. These are the gates with a sample whose half cycle on
+the bus begins from four main edges before the reset's first low sample to
+two main edges after its last, since each sample is read and steered at the
+main edges from two before its half cycle to four after its start. The bench
+logs every sample's gate and every main edge's reset level, marks exactly
+those gates, and checks only their framing. Every other gate of the cut pulse
+is checked word for word. In the ``weight`` runs the reset meets gate 1 only,
+and in the ``start`` runs it is held past the pulse's end, so gates 1 and 2
+meet it. We expect every gate's record to come, because the merge reads the
+partitions in step. ``make reset-alone-bad`` makes four damaged copies of the RTL at
 run time and each must fail a run that passes on the RTL, on its own check
 (record buffer and covariance not reset by ``rst_half_n`` alone, weight
 writes taken while ``rst_half_n`` is low, weight port not reset by
-``rst_main_n`` alone).
+``rst_main_n`` alone, weight reads not resumed after ``rst_main_n`` alone).
 
 Results, Icarus 13, about 4 s for all ten runs, on the RTL before the change
-of design review item S5 (commit ``7ae62ff``) and after it.
+of design review item S5 (commit ``7ae62ff``), on the RTL before the read
+counter resumed after a lone ``rst_main_n`` (commit ``72f0d68``), and on the
+current RTL.
 
-============================  =====================  ===========  =============
-Run                           First-cycle access     Before S5    After S5
-============================  =====================  ===========  =============
-``half_start_edge``           start of B             pass         pass
-``half_start_middle``         start of B             FAIL         pass
-``half_weight_edge``          weight write           pass         pass
-``half_weight_middle``        weight write           FAIL         pass
-``half_correction_edge``      correction write       pass         pass
-``half_correction_middle``    correction write       pass         pass
-``main_start_edge``           start of B             pass         pass
-``main_start_middle``         start of B             FAIL         pass
-``main_weight_edge``          weight write           pass         pass
-``main_weight_middle``        weight write           FAIL         pass
-============================  =====================  ===========  =============
+============================  =====================  ===========  ===========  =======
+Run                           First-cycle access     Before S5    ``72f0d68``  Now
+============================  =====================  ===========  ===========  =======
+``half_start_edge``           start of B             pass         pass         pass
+``half_start_middle``         start of B             FAIL         pass         pass
+``half_weight_edge``          weight write           pass         pass         pass
+``half_weight_middle``        weight write           FAIL         pass         pass
+``half_correction_edge``      correction write       pass         pass         pass
+``half_correction_middle``    correction write       pass         pass         pass
+``main_start_edge``           start of B             pass         pass         pass
+``main_start_middle``         start of B             FAIL         pass         pass
+``main_weight_edge``          weight write           pass         FAIL         pass
+``main_weight_middle``        weight write           FAIL         FAIL         pass
+============================  =====================  ===========  ===========  =======
+
+At ``72f0d68`` both ``main_weight`` runs miss all six words of gate 2, whose
+samples start about 200 main edges after the reset has ended (in
+``main_weight_edge`` word 0 is ``00033a850008b3e9`` against
+``00026c6800047527``). The clk_main read counter stopped at the reset and
+only the next pulse's start set it going again, so the lanes kept their last
+sums for every later gate.
 
 Before the change, in ``half_start_middle`` the clk_half sequencer takes the start of B at main
 edge 1408 while the clk_main sequencer saw ``rst_half_n`` low at 1407, so the
@@ -153,6 +169,8 @@ Known weaknesses of these runs:
 
 - One reset length (12 main cycles, or to the end of the pulse for
   ``main_start``), one cut position, ``LANES = 1``, RTL only.
+- The cut position is 24 samples into gate 1, so no run puts a gate
+  boundary near either end of the window of gates that met ``rst_main_n``.
 - A transfer in the half cycle in which a reset is asserted on its middle
   edge is not checked. The writes inside the reset start one half cycle
   later.
@@ -174,7 +192,7 @@ Level           Lines           Branches        Mutants, all        Mutants, con
 ==============  ==============  ==============  ==================  ================  ===========
 
 Every survivor is proved equivalent, which means that it cannot change an
-output that ``doc/interface.rst`` defines, for any input that the
+output that *Lambro-DBF interface* defines, for any input that the
 specification allows.
 ``make mutants-prove`` runs the eight proofs (``tests/mutants/prove.py``) and
 fails on any that is not proved. They take 4.5 minutes one after another, or

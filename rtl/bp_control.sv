@@ -33,6 +33,11 @@ module bp_control (
     logic [2:0] set_main;
     logic [6:0] gates_main;
 
+    // clk_half state that the weight reads also follow
+    logic        start_half;
+    logic        active;
+    logic [13:0] sample_count;
+
     // Both resets are judged at the clk_half edge that ends the start's half
     // cycle, as in the clk_half part below, so a start is taken by both or none
     always_ff @(posedge clk_main) begin
@@ -54,6 +59,24 @@ module bp_control (
 
     assign read_done = phase && read_count == {gates_main - 7'd1, 7'h7f};
 
+    // A lone rst_main_n that ends inside a pulse must not stop the reads for
+    // the rest of it, since the clk_half counter below runs on. At the first
+    // edge out of reset we pick up the read count that the clk_half sample
+    // count gives, so that only the gates whose samples met the reset lose
+    // their sums.
+    logic        main_reset_seen;
+    logic [14:0] resume_count;
+    logic [14:0] resume_last;
+    logic        resume;
+
+    always_ff @(posedge clk_main) begin
+        main_reset_seen <= !rst_main_n;
+    end
+
+    assign resume_count = (start_half ? 15'd0 : {1'b0, sample_count} + 15'd1) + {14'd0, half_phase};
+    assign resume_last = {1'b0, gates_main - 7'd1, 7'h7f};
+    assign resume = rst_half_n && (start_half || active) && resume_count <= resume_last;
+
     always_ff @(posedge clk_main) begin
         if (!rst_main_n) begin
             running <= 1'b0;
@@ -63,6 +86,10 @@ module bp_control (
             running <= 1'b1;
             phase <= 1'b0;
             read_count <= '0;
+        end else if (main_reset_seen) begin
+            running <= resume;
+            phase <= !half_phase;
+            read_count <= resume_count[13:0];
         end else if (running) begin
             phase <= !phase;
             if (phase) begin
@@ -101,7 +128,6 @@ module bp_control (
     assign lane_first = steer_first[4];
 
     // Header on clk_half
-    logic       start_half;
     logic       pulse_first;
     logic       pulse_last;
     logic [2:0] pulse_set;
@@ -125,8 +151,6 @@ module bp_control (
     end
 
     // Sample counter, equal to the index of the sample on the broadcast bus
-    logic        active;
-    logic [13:0] sample_count;
     logic [6:0]  gate;
     logic [1:0]  snapshot;
     logic [4:0]  stream;

@@ -49,10 +49,10 @@ PROOFS = {
             ("bp_control.sv", "    logic [13:0] read_count;\n",
              "    logic [13:0] read_count;\n    logic [13:0] read_count_stored;\n\n"
              "    assign read_count = read_count_stored ^ 14'h0400;\n", 1),
-            ("bp_control.sv", "read_count <= ", "read_count_stored <= ", 3),
+            ("bp_control.sv", "read_count <= ", "read_count_stored <= ", 4),
         ],
         "differ": ["read_count", "read_count_stored"],
-        "probes": {"read_count": "read_count", "read_count_stored": "read_count_stored"},
+        "probes": {"read_count": "read_count", "read_count_stored": "read_count_stored", "running": "running"},
         "environment": ["dbf_clocks"],
         "depth": 3,
     },
@@ -108,7 +108,7 @@ PROOFS = {
         "edits": [
             ("bp_control.sv", "    logic        running;\n",
              "    logic        running;\n    logic        running_stored;\n\n    assign running = 1'b1;\n", 1),
-            ("bp_control.sv", "running <= ", "running_stored <= ", 3),
+            ("bp_control.sv", "running <= ", "running_stored <= ", 4),
         ],
         "differ": WEIGHT_READS,
         "probes": WEIGHT_READ_PROBES,

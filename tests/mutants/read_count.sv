@@ -54,7 +54,14 @@ module proof (
         assert (orig_capture_tag == mutant_capture_tag);
         assert (orig_pulse_end == mutant_pulse_end);
         assert (orig_state == mutant_state);
-        assert (mutant_probe_read_count_stored
-                == (orig_probe_read_count ^ {3'b000, orig_probe_read_count[0], 10'h000}));
+    end
+
+    // Out of a pulse the count is not read, and the first edge out of reset
+    // may leave it at any value until the next start clears it
+    always @* begin
+        if (orig_probe_running) begin
+            assert (mutant_probe_read_count_stored
+                    == (orig_probe_read_count ^ {3'b000, orig_probe_read_count[0], 10'h000}));
+        end
     end
 endmodule

@@ -21,6 +21,9 @@ FAULTS = {
                     r"(\.rst_main_n\s+\()rst_main_n(\),\n\s+\.rst_half_n\s+\(rst_half_n\),\n\s+"
                     r"\.half_phase\s+\(half_phase\),\n\s+\.read\s+\(weight_read\))",
                     r"\1rst_main_n || rst_half_n\2"),
+    "resume": ("bp_control.sv",
+               r"(assign resume = )rst_half_n && ",
+               r"\g<1>1'b0 && "),
 }
 
 fault, source, target = sys.argv[1:4]

@@ -272,6 +272,45 @@ module reset_alone_tb;
         monitor_on = 1'b1;
     end
 
+    // Gates that met a lone rst_main_n
+    // A sample whose half cycle on the bus begins at main edge B is read and
+    // steered at edges B-2 to B+4, so a low rst_main_n at any of them leaves
+    // its gate's sums undefined, and only that gate's framing is checked.
+    // Every other gate of the cut pulse is checked exactly.
+    localparam int MET_BEFORE = 2;
+    localparam int MET_AFTER = 4;
+
+    bit main_low [EDGE_LIMIT + 8];
+    int bus_dwell [EDGE_LIMIT + 8];
+    int bus_gate [EDGE_LIMIT + 8];
+
+    initial
+        for (int i = 0; i < EDGE_LIMIT + 8; i++)
+            bus_gate[i] = -1;
+
+    always @(posedge clk_main) begin
+        int start;
+        bit met;
+
+        main_low[main_edge] = !rst_main_n;
+        start = main_edge - MET_AFTER;
+        if (start >= 0 && bus_gate[start] >= 0) begin
+            met = 1'b0;
+            for (int e = start - MET_BEFORE; e <= main_edge; e++)
+                if (e >= 0 && main_low[e])
+                    met = 1'b1;
+            if (met)
+                for (int i = 0; i < expected_count; i++)
+                    if (expected_dwell[i] == bus_dwell[start] && expected_gate[i] == bus_gate[start]
+                        && expected_exact[i]) begin
+                        if (expected_word[i] == 0)
+                            $display("dwell %s gate %0d met rst_main_n, so only its framing is checked",
+                                     expected_label[i], expected_gate[i]);
+                        expected_exact[i] = 1'b0;
+                    end
+        end
+    end
+
     // Configuration port, one write per half cycle
     task automatic drive_write(input int target, input int address, input logic [47:0] data);
         cfg_valid = 1'b1;
@@ -353,12 +392,6 @@ module reset_alone_tb;
         if (kind == KIND_HALF) begin
             skip_on_half_reset = 1'b1;
             skip_dwell = pulse_dwell;
-        end else begin
-            // Gates that met the lanes' reset have no defined sums, so only
-            // their framing is checked
-            for (int i = 0; i < expected_count; i++)
-                if (expected_dwell[i] == pulse_dwell && expected_gate[i] >= cut_gate)
-                    expected_exact[i] = 1'b0;
         end
 
         if (mode != MODE_HOLD) begin
@@ -450,6 +483,8 @@ module reset_alone_tb;
             if (cut && mode == MODE_ABORT && cut_resume_edge == main_edge)
                 break;
             pulse_index = i;
+            bus_dwell[main_edge] = dwell;
+            bus_gate[main_edge] = i / GATE_SAMPLES;
             bcast_valid = 1'b1;
             bcast_sample = samples[base + i];
             bcast_stream = i % 32;
