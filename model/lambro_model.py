@@ -130,6 +130,11 @@ class LambroModel:
 
     def beat(self, valid, beat_type, data):
         if self.state == "pulse":
+            # dropped pulse ends at its end beat
+            if valid and beat_type == END and self.pulse.dwell is None:
+                self.state = "idle"
+                self.pulse = None
+                return
             if valid and beat_type == SAMPLE:
                 self._sample(data)
             else:

@@ -1,5 +1,5 @@
-// Input register, beat parsing and serializer. On clk_qtr we frame every
-// pulse by count, track the open dwell, decode configuration packets and keep
+// Input register, beat parsing and serializer. On clk_qtr we frame the
+// pulses, track the open dwell, decode configuration packets and keep
 // the status counters and the snapshots of closed dwells. On clk_half each
 // beat in the input register is split into its two streams, the even one in
 // the first half cycle of the beat and the odd one in the second, and pulse
@@ -116,13 +116,17 @@ module dbf_deframer (
     logic [1:0]  snap_read_ptr;
 
     // Pulse framing
+    // A dropped pulse has no dwell to give its length, so it ends at its own
+    // end beat, or at the gate count register's length if that comes first.
     logic final_slot;
+    logic drop_end;
     logic slot_zero;
     logic end_missing;
     logic open_beat;
 
     assign final_slot = in_pulse & (beat_count == {pulse_final_gate, 6'h3f});
-    assign slot_zero = in_pulse & ~is_sample;
+    assign drop_end = in_pulse & ~pulse_kept & is_end;
+    assign slot_zero = in_pulse & ~is_sample & ~drop_end;
 
     // After the final sample, a beat other than an end counts an error and
     // is then handled like any beat between pulses.
@@ -205,8 +209,8 @@ module dbf_deframer (
             close_due <= 1'b0;
             dwell_open <= 1'b0;
         end else if (in_pulse) begin
-            in_pulse <= ~final_slot;
-            end_due <= final_slot;
+            in_pulse <= ~(final_slot | drop_end);
+            end_due <= final_slot & ~drop_end;
             close_due <= final_slot & pulse_kept & pulse_last;
         end else begin
             if (beat_valid) begin

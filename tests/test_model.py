@@ -213,6 +213,28 @@ check("closed at 16 pulses", status[0][0] >> 8 & 0x1FF, 0x110)
 check("17th pulse dropped", status[1][0] >> 40 & 0xFF, 1)
 check("dwell count", [word[0] & 0xFF for word in status], [1, 2])
 
+# A dropped pulse ends at its end beat, however long the gate count register
+# would have it, and at that length if its end beat is missing
+gates_three = [(CONFIG, 32), (CONFIG, 3), (END, 0)]
+beats = pulse(1, 0) + gates_three
+for _ in range(16):
+    beats += pulse(0, 0)
+status = status_after(beats + pulse(1, 1, 3))
+check("short 17th pulse, dwells", len(status), 2)
+check("short 17th pulse, next dwell", status[1][0], 0x0000010003000102)
+
+status = status_after(pulse(0, 0) + gates_three + pulse(1, 1, 3), 128)
+check("dropped at reset gate count", status[0][0] >> 40, 1)
+
+beats = [(HEADER, 0)] + [(SAMPLE, 0)] * 5 + [(HEADER, 1)] + [(SAMPLE, 0)] * 5 + [(END, 0)]
+status = status_after(beats + pulse(1, 1))
+check("header inside a dropped pulse, counts", status[0][0] >> 40, 0x0101)
+check("header inside a dropped pulse abandons nothing", abandoned(status[0]), 0)
+
+beats = [(HEADER, 0)] + [(SAMPLE, 0)] * 67 + [(END, 0)]
+status = status_after(beats + pulse(1, 1))
+check("dropped pulse without its end beat", status[0][0] >> 40, 0x0501)
+
 model = LambroModel()
 try:
     model.beat(True, HEADER, 3)

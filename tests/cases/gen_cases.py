@@ -461,6 +461,43 @@ def gates_128():
     return case
 
 
+def dropped_pulses(case):
+    """Dropped pulses shorter than the gate count register."""
+    setup(case, [0], 1, 0)
+
+    # A 17th pulse of one gate while the register holds the next dwell's
+    # three. It ends at its own end beat and must not take the dwell behind it.
+    case.pulse(True, False, 1)
+    case.registers(32, [3])
+    for _ in range(15):
+        case.pulse(False, False, 1)
+    case.pulse(False, False, 1)
+    case.pulse(True, True, 3)
+    case.gap(400)
+    case.pulse(True, True, 3)
+    case.drain()
+
+    # Reset inside the second pulse of a dwell. The rest of that pulse is
+    # stray, and the two pulses after it are dropped at their end beats
+    # although the register reads 128 again.
+    case.gates_and_set(2, 0)
+    case.gap(20)
+    case.pulse(True, False, 2)
+    case.beat(HEADER, 0)
+    for _ in range(69):
+        case.beat(SAMPLE, case.rng.getrandbits(48))
+    case.reset(2, delay=1)
+    for _ in range(59):
+        case.beat(SAMPLE, case.rng.getrandbits(48))
+    case.beat(END, 0)
+    case.pulse(False, False, 2)
+    case.pulse(False, True, 2)
+    case.registers(32, [2])
+    case.pulse(True, True, 2)
+    case.gap(100)
+    case.pulse(True, True, 2)
+
+
 def dwell_limits():
     case = Case("dwell_limits", 110)
 
@@ -524,6 +561,9 @@ def dwell_limits():
     case.drain()
     case.pulse(False, False, 2, samples=full_scale)
     case.dwell(1, 2, samples=full_scale)
+    case.drain()
+
+    dropped_pulses(case)
     return case
 
 
