@@ -176,18 +176,18 @@ Phase outputs
 
 The neighbours run their bus on their own clk_qtr and align it with
 ``in_phase`` (west edge, for the downconverter) and ``out_phase`` (east
-edge, for the moment processor). Each is a clk_main register at its pin,
-high for exactly the main cycle that ends with a clk_qtr edge of the block
-(*Lambro-DBF interface*, section Clocks and phase). A neighbour samples the
-output on its own clk_main and takes the edge at which it sees it high as
-a clk_qtr edge, then counts four main cycles per bus cycle from there. For
-example, a downconverter that sees ``in_phase`` high at its main edge n
-launches beats at n, n + 4, n + 8 and so on, and the block takes each one
-at the next of those edges, provided it arrives 2.0 to 15.6 ns after the
-edge that launched it.
+edge, for the moment processor). Both come from one clk_main register near
+the west edge, and the east pin is reached through buffers, timed to the same
+4.3 ns budget. They are high for exactly the main cycle that ends with a
+clk_qtr edge of the block (*Lambro-DBF interface*, section Clocks and phase).
+A neighbour samples the output on its own clk_main and takes the edge at
+which it sees it high as a clk_qtr edge, then counts four main cycles per bus
+cycle from there. For example, a downconverter that sees ``in_phase`` high at
+its main edge n launches beats at n, n + 4, n + 8 and so on, and the block
+takes each one at the next of those edges, provided it arrives 2.0 to 15.6 ns
+after the edge that launched it.
 
-Both outputs have a 4.3 ns output budget on clk_main, the same as
-``rst_n``. In reset they are low from edge A+5, and they go high first at
+In reset the outputs are low from edge A+5, and they go high first at
 S+12, in the cycle before the first clk_qtr edge out of reset
 (*Lambro-DBF interface*, section Reset). A neighbour that re-aligns on
 every high level therefore also follows a reset.

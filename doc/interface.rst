@@ -5,7 +5,7 @@ Lambro-DBF (``lambro_dbf``) takes the 32 equalized complex streams of one
 antenna face, forms eight dual-polarized beams (two in each of four
 partitions), and accumulates per-gate covariance sums over a dwell. This document gives what is seen at the ports
 and in the configuration space, with enough detail to verify the block
-from it. The plan (``doc/plan.rst``) gives the internal pipeline, sizes and
+from it. *Lambro-DBF plan* gives the internal pipeline, sizes and
 floorplan.
 
 Block ports
@@ -62,26 +62,32 @@ Edge       Event
 =========  =================================================================
 A+1        all three domain resets assert; no beat is accepted from here on
 A+1..A+4   the dividers keep dividing, so each domain sees its own edges
-A+5..S+9   every main edge is also a clk_half and a clk_qtr edge;
-           ``in_phase`` and ``out_phase`` are low
+A+5..S+9   every main edge is also a clk_half and a clk_qtr edge
 S+9 (E0)   clk_main domain leaves reset; division restarts (E0 is an edge of
            every clock)
 S+10       clk_half domain leaves reset
 S+11       first clk_half edge out of reset
-S+12       clk_qtr domain leaves reset; ``in_phase`` and ``out_phase`` high
+S+12       clk_qtr domain leaves reset; ``in_phase`` and ``out_phase`` go high
 S+13       first clk_qtr edge out of reset; the first beat is sampled here
 =========  =================================================================
 
 The domain resets therefore stay asserted for at least eight main cycles,
-however short the low level on ``rst_n``. A neighbor that drives a beat just
-after E0 has it accepted at S+13. After that, clk_qtr edges are S+13+4k and
-clk_half edges S+11+2k.
+however short the low level on ``rst_n``. ``in_phase`` and ``out_phase`` are
+low in every main cycle that ends at an edge from A+5 to S+12. A neighbor that
+drives a beat just after E0 has it accepted at S+13. After that, clk_qtr edges
+are S+13+4k and clk_half edges S+11+2k.
+
+A low sample at S+1 to S+7 only moves S to it. One at S+8 or later starts a
+new sequence, with A at that sample.
 
 Reset clears the pulse and dwell state, the configuration packet state, the
 status counters and every valid bit. It sets every equalizer coefficient to
 unity, the gate count to 128 and the steering set to 0. The contents of the
 weight, correction and accumulator memories survive reset. Correction
 writes still waiting in a partition and records not yet sent are lost. A
+weight or correction write whose beat was taken in the last two clk_qtr
+cycles up to A (at main edge A-8 or later) is lost too, because it would
+reach its partition after the resets have asserted. A
 reset during a dwell's last pulse therefore ends its output part-way:
 records already sent stay sent, and no status word follows. A dwell that was
 open when reset came is lost, and its pulses that follow are dropped and
@@ -123,11 +129,15 @@ first  last   Meaning
 1      1      a dwell of one pulse
 =====  =====  ===========================================================
 
+Bits of a beat that are given no meaning in this section or in
+`Configuration packets`_ are ignored (header bits 47:2, for example).
+
 Configuration packets
 ---------------------
 
-A configuration packet is a run of config beats closed by an end beat. It
-is accepted only between pulses. The first config beat is the packet
+A configuration packet is a run of config beats closed by an end beat.
+Idle cycles inside a packet are allowed and keep it open. A packet is
+accepted only between pulses. The first config beat is the packet
 header and each later one writes one item, at an address that starts at
 the header's and increases by one per beat.
 
@@ -154,7 +164,7 @@ Address    Bits        Reset         Meaning
 Weights (target 1): address ``{set[2:0], stream[4:0], phase}``, data bits
 23:0 the lane's weight ``{Q[11:0], I[11:0]}``. The weight at phase b forms
 beam b of the partition. Bits 47:24 are stored but not used, because the
-partition has one lane (see ``doc/plan.rst``).
+partition has one lane (see *Lambro-DBF plan*).
 
 Correction (target 2): address ``{beam[1:0], set[2:0], row, column}`` (7
 bits; entries of beams 2 and 3 are stored but not used), data bits 31:0 ``{Q[15:0], I[15:0]}`` with 14 fraction bits (unity is
@@ -182,7 +192,9 @@ Rules for configuration:
   over 128 (bits 7:0 of the data), or target 3, is a configuration error
   and writes nothing. Each such item counts one error. The address never
   wraps, so every item after the end of the range is an error too.
-- A packet with partition mask 0 writes nothing and is not an error.
+- The partition mask applies to targets 1 and 2 only. With mask 0 such a
+  packet writes nothing, but its items out of range still count errors, as
+  do the items of target 3 whatever the mask.
 - A header or sample beat inside a packet counts one protocol error, closes
   the packet, and is then taken as it stands.
 
@@ -266,10 +278,13 @@ and bits 55:48 under 255. The cases below have a fixed outcome.
   the new dwell starts with that pulse as its first.
 - An abandon never comes while the previous dwell's status word is still
   waiting to leave. That word leaves about 40 clk_qtr cycles after its
-  dwell's last sample, and the earliest abandon after it comes after a new
-  dwell's whole first pulse (a header and at least 64 samples). Its
-  counts were taken at the first beat after that last sample in any case,
-  so the abandon goes into the next dwell's status word.
+  dwell's last sample. When the beat that copies the counts comes later,
+  the word leaves within 38 clk_qtr cycles after that beat, and two cycles
+  after it if the dwell's records have already left. The earliest abandon
+  comes after a new dwell's whole first pulse (a header and at least 64
+  samples), which cannot start before that beat. Its counts were taken at
+  the first beat after that last sample in any case, so the abandon goes
+  into the next dwell's status word.
 - A first-pulse header in place of the end beat of a dwell's last pulse
   abandons nothing, since that dwell is closed. It counts one protocol error
   in the closing dwell's status word and opens a new dwell.
@@ -292,8 +307,14 @@ its last pulse.
 The following cases have a fixed outcome.
 
 - A pulse whose header is not a first pulse, while no dwell is open, is
-  dropped and counted in the next status word. It is framed with the gate
-  count register (64 x G sample beats).
+  dropped and counted in the next status word. It ends at its own end beat,
+  which counts no error, or after the 64 x G beats that the gate count
+  register gives, if that comes first. A header or config beat inside it
+  does not end it. Such a beat takes one of the pulse's beats and counts one
+  protocol error, so a first-pulse header there opens no dwell and a config
+  beat writes nothing. A dropped pulse whose end beat has not come after
+  64 x G beats ends there, as a kept pulse does, and the beats after it are
+  taken as after a kept pulse's last sample (see `Errors`_).
 - The 16th pulse of a dwell closes it as if its header had the last bit set,
   and the status word shows bit 16. A 17th pulse without the first bit is
   then dropped and counted.
@@ -308,13 +329,13 @@ The following cases have a fixed outcome.
 Errors
 ------
 
-The block never stalls and never drops a beat silently. Within a pulse the
-sample count is fixed by the gate count, so a wrong beat never shifts the
-gates.
+The block never stalls and never drops a beat silently. Within a pulse of
+an open dwell the sample count is fixed by the gate count, so a wrong beat
+never shifts the gates.
 
 - Inside a pulse, a beat that is not a sample, or a missing beat
   (``in_valid`` low), stands as a zero sample pair and counts a protocol
-  error.
+  error. A dropped pulse's own end beat ends it instead (see `Dwells`_).
 - After the pulse's last sample the next beat should be an end beat. Idle
   cycles before it are allowed. Any other beat counts a protocol error and
   is then taken as it stands, so a sample beat there counts two.
@@ -361,19 +382,41 @@ Port                    Dir  Clock     Description
 A record is the six words of one gate (beams 0 and 1, three words each). While
 ``rec_valid`` is high, ``rec_data`` shows the word at the read pointer, which
 starts at 0. A clk_half edge with ``rec_req`` high takes that word, and the
-next word shows from that edge. The edge that takes word 5 clears
-``rec_valid``. ``rec_req`` is ignored while ``rec_valid`` is low. The next
-gate's record is never ready before 64 half cycles after the previous one.
+next word shows from that edge. The edge that takes the record's last word
+clears ``rec_valid``. ``rec_req`` is ignored while ``rec_valid`` is low. The
+next gate's record is never ready before 64 half cycles after the previous
+one.
+
+The block builds the partition with one lane (``LANES`` = 1), as described
+above. With ``LANES`` = 2 the partition forms beams 0 to 3: weight data bits
+47:24 are lane 1's weight for beams 2 and 3, the correction entries of beams
+2 and 3 are used, and a record is twelve words, beams 0 to 3 in order.
+
+The top keeps the partition's inputs within the following limits.
+
+- A ``bcast_start`` comes no earlier than the half cycle after the previous
+  pulse's last sample.
+- No configuration write comes from a ``bcast_start`` through the half cycle
+  of its pulse's last sample.
+- ``cfg_valid`` is high in at most one of any two consecutive half cycles.
+- Every word of a record is taken within 49 half cycles after ``rec_valid``
+  rises, at one word every two half cycles.
 
 ``rst_main_n`` alone resets the weight port, the weight read counter and
 the lane steering (the lanes and the sample register hold no state across
-a pulse's first sample, so they need no reset), and ``rst_half_n`` alone the counters, tags, averager, correction,
-covariance, correction queue and record buffer. The 1024-word memories are
+a pulse's first sample, so they need no reset), and ``rst_half_n`` alone the
+counters, tags, averager, correction, covariance, correction queue and record
+buffer. The 1024-word memories are
 disabled while ``rst_half_n`` is low. ``bcast_*``, ``cfg_*`` and ``rec_req``
 are ignored in any cycle in which ``rst_half_n`` is low. A transfer on these
 ports is taken or ignored as a whole, by both resets' values at the clk_half
 edge that ends its half cycle, so a reset that ends on the middle main edge
 lets the transfer of that half cycle in. While ``rst_main_n`` alone is low the
 weight port ignores writes, and a pulse that it cuts still sends every gate's
-record, with undefined sums for the gates that met the reset. At the top both
-resets come from one sequencer, so they always assert together.
+record, with undefined sums for the gates that met the reset. These are the
+gates with a sample whose half cycle on the broadcast bus begins from four
+main edges before the reset's first low sample to two main edges after its
+last. At the first main edge out of the reset the weight reads pick up in
+step with the sample count, so every other gate of the dwell has exact
+sums. At the top both resets come from one sequencer, so
+they always assert together.

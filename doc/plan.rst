@@ -9,7 +9,7 @@ gate, corrects each beam's polarization with a 2x2 complex matrix, and
 accumulates per-gate covariance sums over a dwell for the moment processor.
 It is built in IHP SG13G2 at 115 MHz as a top level (``lambro_dbf``) and
 four copies of one hardened partition (``beam_part``, ``u_beam0`` to
-``u_beam3``). What is seen at the ports is specified in ``doc/interface.rst``.
+``u_beam3``). What is seen at the ports is specified in *Lambro-DBF interface*.
 This document gives the internal design, its budgets and the floorplan.
 
 Rates
@@ -266,7 +266,7 @@ edges, then the phase counter is held at 3 and the gate enables are forced
 on. A counter loaded with a constant while ``rst_n`` is low makes every clock
 known in a four-state simulation. The domains leave reset in the order main,
 half, qtr, each in the main cycle before an edge of its own clock. The edge
-table is in ``doc/interface.rst``.
+table is in *Lambro-DBF interface*.
 
 Clock budgets
 -------------

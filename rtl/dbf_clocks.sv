@@ -89,9 +89,8 @@ module dbf_clocks (
     end
 
     // Gate enables and phase outputs
-    // in_phase and out_phase have one register each, for the west and east
-    // pins. They stay separate only if synthesis keeps this module's
-    // hierarchy, because both have the same input.
+    // in_phase and out_phase have the same input, so synthesis merges their
+    // registers into one, and the east pin is reached through buffers.
     logic in_phase_q;
     logic out_phase_q;
 
