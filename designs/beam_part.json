@@ -40,7 +40,7 @@
       "rtl/dbf_equalizer.sv",
       "rtl/dbf_broadcast.sv",
       "rtl/dbf_merge.sv",
-      "rtl/lambro_dbf.sv",
+      "tb/lambro_dbf_cut.sv",
       "tb/lambro_dbf_tb.sv"
     ],
     "inc": [],

@@ -13,7 +13,18 @@ would, one per clk_qtr cycle, and compares every output word in order.
 The sign-off command builds the bench with Verilator and runs it on the RTL
 (``bench``), collects coverage and draws mutants. The partition is tested in
 place, through all four copies, and at its own pins only for its resets
-(below).
+(below). The top drives both partition resets from one sequencer, so its
+bench can never give a partition ``rst_main_n`` alone. The partition's
+sign-off therefore runs the same bench and runs on a copy of the top
+(``tb/lambro_dbf_cut.sv``, written by ``scripts/cut_top.py``) in which every
+partition's ``rst_main_n`` is also cut by the bench's ``part_cut_n``. Nothing
+else differs from ``rtl/lambro_dbf.sv``, and ``make cut-top`` fails when the
+copy is out of date. The top's own sign-off runs the bench on the real top,
+where ``part_cut_n`` drives nothing.
+
+An expected word can be marked as having no defined value. The bench then
+checks only its ``rec_last`` flag and that it has no unknown bits. Only the
+partition reset in ``reset_traffic`` uses it.
 
 Runs
 ----
@@ -26,7 +37,10 @@ Run                    What it covers
 ``reset_short``        a one-cycle reset, then a header sampled at the first clk_qtr
                        edge out of reset
 ``reset_traffic``      reset inside a pulse of an open dwell, a dropped pulse, a new dwell;
-                       resets shortly after a middle pulse's last sample
+                       resets shortly after a middle pulse's last sample; ``rst_main_n``
+                       alone at the partitions for two main cycles in the middle of
+                       gate 1 of a three-gate pulse, gate 1 without defined sums and
+                       gates 0 and 2 exact (partition sign-off only)
 ``phase_align``        bus aligned to ``in_phase`` only, resets of 8 to 11 cycles,
                        ``in_phase`` low while the gates are forced on
 ``dwell_boundary``     a dwell's last pulse followed at once by the next dwell's first
@@ -37,7 +51,10 @@ Run                    What it covers
                        after a last sample
 ``gates_1``            one gate per pulse, sums one step from a rounding threshold
 ``gates_128``          128 gates, every partition's records in order
-``dwell_limits``       dwells of one and 16 pulses and a 17th pulse, at full scale
+``dwell_limits``       dwells of one and 16 pulses and a 17th pulse, at full scale; a
+                       17th pulse of one gate while the gate count register holds 3,
+                       with a dwell right after it; a reset inside a dwell's second
+                       pulse, then two dropped pulses, a packet and two dwells
 ``change_in_dwell``    gate count and set written inside a dwell
 ``abandoned_dwells``   status bits 23:20: none abandoned (with other protocol errors, a
                        dropped pulse and a first-pulse header inside a pulse), one, 15
@@ -178,25 +195,28 @@ Known weaknesses of these runs:
 Results
 -------
 
-Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on
-23 December 2026, on commit ``19fc0b8`` with the abandoned-dwell count in
-the RTL, model, cases and design files. All 12 runs pass at both levels.
-The survivors are the eight of the table below, with the same numbers and
-changes as at commit ``7cc7810``, before the count was added.
+Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 8`` on
+24 December 2026, on the working tree of the commit that added the partition
+reset to ``reset_traffic`` (the RTL of run 19). All 12 runs pass at both
+levels. The new register that picks up the weight reads after a lone
+``rst_main_n`` moved the partition's draw by one, so the partition's
+survivors 15, 17, 22 and 104 of earlier draws are now 16, 18, 23 and 105.
+Without the partition reset in ``reset_traffic`` the partition caught 25 of
+30, and its survivor 13 (that register stuck at 0) is the fault the reset
+finds.
 
 ==============  ==============  ==============  ==================  ================  ===========
 Level           Lines           Branches        Mutants, all        Mutants, control  Survivors
 ==============  ==============  ==============  ==================  ================  ===========
-``beam_part``   100% (295)      100% (145)      26 of 30            18 of 20          6
-``lambro_dbf``  100% (515)      100% (220)      28 of 30            20 of 20          2
+``beam_part``   100% (301)      100% (146)      26 of 30            17 of 20          7
+``lambro_dbf``  100% (521)      100% (221)      28 of 30            20 of 20          2
 ==============  ==============  ==============  ==================  ================  ===========
 
 Every survivor is proved equivalent, which means that it cannot change an
 output that *Lambro-DBF interface* defines, for any input that the
-specification allows.
-``make mutants-prove`` runs the eight proofs (``tests/mutants/prove.py``) and
-fails on any that is not proved. They take 4.5 minutes one after another, or
-under 2 minutes with ``make -j 3``.
+specification allows, with both partition resets from the top's sequencer.
+``make mutants-prove`` runs the nine proofs (``tests/mutants/prove.py``) and
+fails on any that is not proved.
 
 =====================  ===================================  ============================  ============================================
 Mutant                 Change                               Proof (``mutants-prove-``)    Why no output changes
@@ -204,16 +224,18 @@ Mutant                 Change                               Proof (``mutants-pro
 ``beam_part`` 1        read count bit 10 inverted at the    ``read_count``                the count as read differs in bit 10 only
                        register                                                           after even counts, and the read end compares
                                                                                           only odd ones
-``beam_part`` 15       ``pulse_end`` not reset              ``pulse_end_reset``           differs only while ``rst_half_n`` is low,
+``beam_part`` 16       ``pulse_end`` not reset              ``pulse_end_reset``           differs only while ``rst_half_n`` is low,
                                                                                           and its one reader, the correction hold,
                                                                                           takes reset first
-``beam_part`` 22       ``u_control.running`` stuck at 1     ``running_stuck``             the extra weight reads and sums after a
+``beam_part`` 23       ``u_control.running`` stuck at 1     ``running_stuck``             the extra weight reads and sums after a
                                                                                           pulse are overwritten before any capture
-``beam_part`` 97       ``running`` never cleared by the     ``running_condition``         as 22, from the first pulse after reset
+``beam_part`` 97       ``running`` never cleared by the     ``running_condition``         as 23, from the first pulse after reset
                        read end
-``beam_part`` 17       clock of the gate of record word 4   ``record_word_clock``         the word loads half a cycle early, while
+``beam_part`` 100      reads resumed at every edge out of   ``resume_stuck``              as 23, from the first edge out of reset
+                       ``rst_main_n``                                                     until the next pulse's start
+``beam_part`` 18       clock of the gate of record word 4   ``record_word_clock``         the word loads half a cycle early, while
                        inverted                                                           no record is waiting
-``beam_part`` 104      record word 0 loaded on every        ``record_word_every_pulse``   the extra loads come while no record is
+``beam_part`` 105      record word 0 loaded on every        ``record_word_every_pulse``   the extra loads come while no record is
                        pulse                                                              waiting, and the last pulse reloads it
 ``lambro_dbf`` 19      record word 2 of ``u_beam3`` loaded  ``record_word_every_step``    the last of the loads, at step 3, is the
                        on every step of beam 0                                            original one, made before the record is
@@ -223,8 +245,7 @@ Mutant                 Change                               Proof (``mutants-pro
                                                                                           is never used
 =====================  ===================================  ============================  ============================================
 
-Mutant 104 is the one that was numbered 103 at commit ``bd674b2``. The
-top-level mutants sit in one copy of the partition, and their proofs cover
+The top-level mutants sit in one copy of the partition, and their proofs cover
 the module, so every copy.
 
 For each proof we write the change into a copy of the RTL, as sign-off

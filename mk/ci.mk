@@ -2,12 +2,25 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-model ci-function ci-mutants ci-early fourstate fourstate-bad
+.PHONY: ci ci-model ci-function ci-mutants ci-early fourstate fourstate-bad cut-top cut-top-bad
 
-ci: spare-reach spare-reach-bad ci-model ci-function ci-mutants fourstate fourstate-bad input-latency input-latency-bad input-latency-disagree reset-alone reset-alone-bad antenna-strict-bad ci-flow ci-early check-floorplan check-floorplan-bad check-spares-bad
+ci: cut-top cut-top-bad spare-reach spare-reach-bad ci-model ci-function ci-mutants fourstate fourstate-bad input-latency input-latency-bad input-latency-disagree reset-alone reset-alone-bad antenna-strict-bad ci-flow ci-early check-floorplan check-floorplan-bad check-spares-bad
 
 ci-model:
 	python3 tests/test_model.py
+
+# The partition bench's copy of the top must follow rtl/lambro_dbf.sv, and
+# the check must fail on a top that has changed since the copy was written
+cut-top:
+	python3 scripts/cut_top.py --check
+
+cut-top-bad:
+	@mkdir -p build/cut_top_bad
+	sed 's/^    \/\/ Clocks and reset$$/    \/\/ Clocks and resets/' rtl/lambro_dbf.sv > build/cut_top_bad/lambro_dbf.sv
+	@cmp -s rtl/lambro_dbf.sv build/cut_top_bad/lambro_dbf.sv && { echo "cut-top-bad: the damage did not apply"; exit 1; } || true
+	! python3 scripts/cut_top.py --check --top build/cut_top_bad/lambro_dbf.sv > build/cut_top_bad/check.log 2>&1
+	@grep -q "is not the copy" build/cut_top_bad/check.log || { cat build/cut_top_bad/check.log; exit 1; }
+	@echo "cut_top.py --check failed on a changed top, as it must"
 
 # Equivalence proofs of sign-off's surviving mutants, three at a time
 ci-mutants:

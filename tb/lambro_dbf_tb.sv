@@ -14,6 +14,7 @@ module lambro_dbf_tb;
     localparam logic [3:0] OP_IDLE = 4'h1;
     localparam logic [3:0] OP_RESET = 4'h2;
     localparam logic [3:0] OP_WAIT = 4'h3;
+    localparam logic [3:0] OP_PART_RESET = 4'h4;
     localparam logic [3:0] OP_HEADER = 4'hA;
     localparam logic [3:0] OP_END = 4'hF;
 
@@ -57,8 +58,10 @@ module lambro_dbf_tb;
     );
 
     // run files
+    // An expected word is {any, last, data}. With any set, the interface
+    // gives the word no value, so only its last flag and known bits count.
     logic [63:0] stimulus [STIMULUS_DEPTH];
-    logic [64:0] expected [EXPECTED_DEPTH];
+    logic [65:0] expected [EXPECTED_DEPTH];
 
     string test_name = "";
     real   period_ns = 8.6956;
@@ -107,7 +110,7 @@ module lambro_dbf_tb;
         for (int i = 0; i < STIMULUS_DEPTH; i++)
             stimulus[i] = '0;
         for (int i = 0; i < EXPECTED_DEPTH; i++)
-            expected[i] = {1'b0, 64'hBAD0_BAD0_BAD0_BAD0};
+            expected[i] = {2'b00, 64'hBAD0_BAD0_BAD0_BAD0};
         $readmemh($sformatf("tests/cases/%s_in.hex", test_name), stimulus);
         $readmemh($sformatf("tests/cases/%s_out.hex", test_name), expected);
 
@@ -145,6 +148,14 @@ module lambro_dbf_tb;
     bit  reset_low = 1'b0;
     int  last_phase_high = -100;
     bit  previous_phase = 1'b0;
+
+    // Partition resets alone
+    // The top drives both partition resets from one sequencer. The partition's
+    // own bench runs on a copy of the top (tb/lambro_dbf_cut.sv) whose
+    // partitions also take rst_main_n from part_cut_n, and the top's bench
+    // leaves it unread.
+    logic part_cut_n = 1'b1;
+    int   part_reset_left = 0;
 
     // stimulus and monitor state
     int  pointer = 1;
@@ -243,6 +254,11 @@ module lambro_dbf_tb;
                         return;
                     end
                 end
+                OP_PART_RESET: begin
+                    part_cut_n = 1'b0;
+                    part_reset_left = int'(word[15:0]);
+                    pointer++;
+                end
                 OP_RESET: begin
                     drive_idle();
                     reset_length = int'(word[15:0]);
@@ -324,12 +340,20 @@ module lambro_dbf_tb;
                     fail($sformatf("word %0d has unknown bits", word_index));
                 if (word_index >= expected_words)
                     fail($sformatf("unexpected word %0d: got %h last %b", word_index, data, last));
-                else if ({last, data} !== expected[word_index])
+                else if (expected[word_index][65] ? last !== expected[word_index][64]
+                                                   : {last, data} !== expected[word_index][64:0])
                     fail($sformatf("word %0d: expected %h last %b, got %h last %b", word_index,
                                    expected[word_index][63:0], expected[word_index][64],
                                    data, last));
                 word_index++;
             end
+        end
+
+        // partition reset
+        if (part_reset_left > 0) begin
+            part_reset_left--;
+            if (part_reset_left == 0)
+                part_cut_n = 1'b1;
         end
 
         // reset sequence
