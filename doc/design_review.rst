@@ -347,3 +347,34 @@ against a build by the reviewer; the last column says what covers each.
      - each clock point's buffer now takes its stand-in's place on the stand-in's own net, so no net gains a load (``flow/cts.py``, after run 18); rerun on run 18's top placement, the tree stage left no net over eight loads, but it is not yet built through sign-off
      - sign-off's electrical check; the next ``make signoff``
 
+
+Findings on the RTL after release 2.0
+-------------------------------------
+
+These faults were found by runs at the partition's own pins and at the top's
+ports, after release 2.0's layout. Each is fixed in the RTL of run 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 29 29
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-26
+     - ``rst_main_n`` alone, ending inside a pulse, stopped the clk_main weight reads until the next pulse's start while the clk_half sample counter ran on, so every later gate of the pulse and its dwell got the lanes' last sums
+     - high
+     - at the first main edge out of the reset the read counter takes the count, phase and running state that the sample count gives (``rtl/bp_control.sv``)
+     - ``make reset-alone`` with only the gates that met the reset exempted, and its damaged copy ``resume``; bench run ``reset_traffic`` in the partition's sign-off
+   * - R2-27
+     - A dropped pulse was framed with the gate count register, which may hold the next dwell's count or reset's 128, so it swallowed the packets and dwells behind it
+     - high
+     - a dropped pulse ends at its own end beat, or at the register's length if that comes first (``rtl/dbf_deframer.sv``, model and interface)
+     - bench run ``dwell_limits``, ``tests/test_model.py``
+   * - R2-28
+     - The partition was tested only through the top, which drives both partition resets from one sequencer, so no sign-off bench run reached a lone ``rst_main_n`` and the mutant of R2-26's new register survived
+     - medium
+     - the partition's bench runs on a copy of the top whose partition resets the bench can cut (``scripts/cut_top.py``)
+     - ``make cut-top``, ``make cut-top-bad``, sign-off's mutants at the partition
