@@ -154,11 +154,14 @@ def is_register(inst):
 def reach_registers(roots):
     """A register farther than CLOCK_REACH um from its leaf's driver moves
     to the nearest last-level leaf of its clock that has room and reaches
-    it, or else gets a buffer of its own, fed from the net above its leaf.
-    The builder's clusters of sparse registers span a millimetre at the top,
-    and a register at the far end of such a leaf saw more clock-pin slew at
-    the typical corner than sign-off's clocks check allows. A buffer on the
-    leaf itself kept the leaf's long wire and came 0.2 to 0.55 ns late."""
+    it, or else joins a buffer fed from the net above its leaf, one for
+    each group of up to eight such registers of the leaf that lie within a
+    third of the reach of each other. The builder's clusters of sparse
+    registers span a millimetre at the top, and a register at the far end of
+    such a leaf saw more clock-pin slew at the typical corner than sign-off's
+    clocks check allows. A buffer on the leaf itself kept the leaf's long
+    wire and came 0.2 to 0.55 ns late. A buffer for each register put
+    eleven loads on one net above the clk_main leaves of run 19's top."""
     reach = to_dbu(setting("CLOCK_REACH", 0.0, float))
     if reach <= 0:
         return []
@@ -173,6 +176,7 @@ def reach_registers(roots):
                           and not term.getInst().getName().startswith(CLOCK_POINT_PREFIX)
                           and abs(term.getBBox().xCenter() - x) + abs(term.getBBox().yCenter() - y) > reach),
                          key=lambda term: term.getInst().getName())
+            groups = []
             for term in far:
                 box = term.getBBox()
                 distance = abs(box.xCenter() - x) + abs(box.yCenter() - y)
@@ -185,19 +189,39 @@ def reach_registers(roots):
                     if span <= reach:
                         choices.append((span, other.getName(), other))
                 name = plain_name(term.getInst().getName())
-                term.disconnect()
                 if choices:
                     span, _, other = min(choices, key=lambda item: item[:2])
+                    term.disconnect()
                     term.connect(other)
                     mended.append({"register": name, "from_um": round(to_um(distance), 1), "leaf": other.getName(),
                                    "to_um": round(to_um(span), 1)})
+                    print(f"reach_registers: {mended[-1]}")
+                    continue
+                seed = next((group for group in groups if len(group) < FANOUT_LIMIT
+                             and abs(group[0].getBBox().xCenter() - box.xCenter())
+                             + abs(group[0].getBBox().yMin() - box.yMin()) <= reach // 3), None)
+                if seed is None:
+                    groups.append([term])
                 else:
-                    label = f"reach_{len(mended)}"
-                    above = driver_of(net).getInst().findITerm("A").getNet()
-                    _, branch = add_buffer(MACRO_BUFFER, label, above, ((box.xCenter() + x) // 2, (box.yMin() + y) // 2))
+                    seed.append(term)
+
+            above = driver_of(net).getInst().findITerm("A").getNet() if groups else None
+            for group in groups:
+                label = f"reach_{len(mended)}"
+                centre_x = sum(term.getBBox().xCenter() for term in group) // len(group)
+                centre_y = sum(term.getBBox().yMin() for term in group) // len(group)
+                _, branch = add_buffer(MACRO_BUFFER, label, above, ((centre_x + x) // 2, (centre_y + y) // 2))
+                for term in group:
+                    box = term.getBBox()
+                    term.disconnect()
                     term.connect(branch)
-                    mended.append({"register": name, "from_um": round(to_um(distance), 1), "buffer": label})
-                print(f"reach_registers: {mended[-1]}")
+                    mended.append({"register": plain_name(term.getInst().getName()),
+                                   "from_um": round(to_um(abs(box.xCenter() - x) + abs(box.yCenter() - y)), 1),
+                                   "buffer": label})
+                    print(f"reach_registers: {mended[-1]}")
+            loads = [term for term in above.getITerms() if term.getIoType() == "INPUT"] if groups else []
+            if len(loads) > FANOUT_LIMIT:
+                raise RuntimeError(f"reach_registers: {above.getName()} drives {len(loads)} loads, over {FANOUT_LIMIT}")
     return mended
 
 
