@@ -344,15 +344,15 @@ against a build by the reviewer; the last column says what covers each.
    * - R2-25
      - Run 18's top fed the clock points of g8, g9, g12 and g13 from the net above their far leaf, so ``clkbuf_4_12_0_clk_half`` drove ten loads against Liberty's eight, and the top's sign-off failed on fanout
      - high
-     - each clock point's buffer now takes its stand-in's place on the stand-in's own net, so no net gains a load (``flow/cts.py``, after run 18); rerun on run 18's top placement, the tree stage left no net over eight loads, but it is not yet built through sign-off
-     - sign-off's electrical check; the next ``make signoff``
+     - each clock point's buffer now takes its stand-in's place on the stand-in's own net, so no net gains a load (``flow/cts.py``, after run 18)
+     - sign-off's electrical check, which passed on run 19 and on a trial of run 18's RTL
 
 
 Findings on the RTL after release 2.0
 -------------------------------------
 
 These faults were found by runs at the partition's own pins and at the top's
-ports, after release 2.0's layout. Each is fixed in the RTL of run 19.
+ports, and by run 19's first sign-off. Each is fixed in run 19.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +378,8 @@ ports, after release 2.0's layout. Each is fixed in the RTL of run 19.
      - medium
      - the partition's bench runs on a copy of the top whose partition resets the bench can cut (``scripts/cut_top.py``)
      - ``make cut-top``, ``make cut-top-bad``, sign-off's mutants at the partition
+   * - R2-29
+     - The tree stage gave each register left over 300 um from its leaf a buffer of its own on the net above the leaf, so run 19's first top put nine on one net, which then drove 11 loads and failed sign-off's fanout check
+     - high
+     - far registers of one leaf share a buffer, up to eight within 100 um of each other, and the stage stops if the net above would drive more than eight (``flow/cts.py``)
+     - sign-off's electrical check on run 19; the tree stage's own stop

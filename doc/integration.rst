@@ -11,10 +11,12 @@ the ports do is specified in *Lambro-DBF interface*, and the internal
 design and budgets in *Lambro-DBF plan*. This note gives what the chip
 needs on top of those.
 
-Figures are those of release 2.0, run 17, whose record gives the reports
-they come from. Release 2.0 is a respin of the base layers, and section
-`Release 2.0`_ gives what it changes for the chip against release 1.2.
-Release 1.2 was release 1.1 with ECO 1 on its top (section `ECO 1`_).
+Figures are those of release 2.1, run 19, whose record gives the reports
+they come from. Release 2.1 fixes two faults of release 2.0's logic and
+gives every spare flop a clock point, and section `Release 2.1`_ gives
+what it changes for the chip against release 2.0. Release 2.0 was a respin
+of the base layers (section `Release 2.0`_), and release 1.2 was release
+1.1 with ECO 1 on its top (section `ECO 1`_).
 
 Outline and pins
 ----------------
@@ -88,14 +90,14 @@ between the levels (*Lambro-DBF plan*, section Power).
 ==============  =====  =============================  ===================================
 Level           Share  Measured by sign-off           Supplied at
 ==============  =====  =============================  ===================================
-``beam_part``   1.5%   0.066% (run 17)                its 13 TopMetal1 pins of each net
-``lambro_dbf``  1.5%   0.107% (run 17)                its 28 TopMetal2 straps of each net
+``beam_part``   1.5%   0.083% (run 19)                its 13 TopMetal1 pins of each net
+``lambro_dbf``  1.5%   0.111% (run 19)                its 28 TopMetal2 straps of each net
 ==============  =====  =============================  ===================================
 
 Both figures assume ideal supplies at those pins, so the drop in the
 chip's own grid up to the straps is not part of the block's 3%. Sign-off
-gives 90.22 mW for the block under the workload run at the typical corner
-(run 17).
+gives 91.01 mW for the block under the workload run at the typical corner
+(run 19).
 
 Clocks
 ------
@@ -112,25 +114,25 @@ low while it shifts.
 =============  ========  ======================================  ==============================  ==============================
 Clock          Period    Source                                  Insertion, flat (slow / fast)   Skew, flat (slow / fast)
 =============  ========  ======================================  ==============================  ==============================
-``clk_main``   8.6956    pin ``clk_main``                        3.744 / 1.637                   0.288 / 0.192
-``clk_half``   17.3912   ``u_clocks/u_gate_half/u_cell/GCLK``    3.757 / 1.679                   0.327 / 0.244
-``clk_qtr``    34.7824   ``u_clocks/u_gate_qtr/u_cell/GCLK``     3.602 / 1.540                   0.201 / 0.092
+``clk_main``   8.6956    pin ``clk_main``                        3.633 / 1.576                   0.214 / 0.129
+``clk_half``   17.3912   ``u_clocks/u_gate_half/u_cell/GCLK``    3.750 / 1.704                   0.355 / 0.274
+``clk_qtr``    34.7824   ``u_clocks/u_gate_qtr/u_cell/GCLK``     3.745 / 1.592                   0.232 / 0.120
 ``scan_clk``   40.0      pin ``scan_clk``, shift mode only       not budgeted                    not budgeted
 =============  ========  ======================================  ==============================  ==============================
 
 Periods are in ns, and insertion delay is from the block's ``clk_main``
 pin to the registers of both levels, at most 5.1 ns, with skew at most
 0.8 ns (*Lambro-DBF plan*, section Clock budgets). The worst skew at a
-crossing register is 0.313 ns at the slow corner (``u_beam0`` and
-``u_beam1``, clk_main to clk_half) and 0.149 ns at the fast one. The
-release figures are in ``reports/crossing_skew.txt``.
+crossing register is 0.291 ns at the slow corner (clk_main to the top's
+own clk_half registers) and 0.235 ns at the fast one (``u_beam2``, clk_main
+to clk_half). The release figures are in ``reports/crossing_skew.txt``.
 
 A chip register that talks to the block sees the block's registers late by
 their insertion delay. The port budgets count from the mean arrival at the
 block's own registers, in ns after the edge at the ``clk_main`` pin. The
 table gives that mean over every flop of both levels, from flat timing
-of run 17 at each corner (``make clock-means``, ``scripts/clock_means.tcl``,
-report ``runs/reports/17/clock_means.txt``). Sign-off of the top alone reads the partitions as views and takes
+of run 19 at each corner (``make clock-means``, ``scripts/clock_means.tcl``,
+report ``runs/reports/19/clock_means.txt``). Sign-off of the top alone reads the partitions as views and takes
 the mean over the top's own registers, which is earlier, and the top's
 repair allows for the difference (*Lambro-DBF plan*, section Clock
 budgets).
@@ -138,9 +140,9 @@ budgets).
 ============  ====================================  ====================================
 Clock         Mean arrival, slow (ns)               Mean arrival, fast (ns)
 ============  ====================================  ====================================
-``clk_main``  3.686                                 1.602
-``clk_half``  3.574                                 1.585
-``clk_qtr``   3.477                                 1.487
+``clk_main``  3.603                                 1.555
+``clk_half``  3.627                                 1.620
+``clk_qtr``   3.600                                 1.514
 ============  ====================================  ====================================
 
 For example, if the chip's tree reaches the ``clk_main`` pin 1.0 ns after
@@ -153,23 +155,33 @@ Inside the block the tree has a root at each clock gate. Each partition's
 together, and the top delays its own registers to the partitions' mean
 arrival, which counts the latency inside the partition. In
 ``lib/beam_part_slow.lib`` the shortest and longest rising clock paths
-are 1.607 and 1.906 ns from ``clk_half`` (midpoint 1.757 ns) and 1.760 and
-1.814 ns from ``clk_main`` (midpoint 1.787 ns). The tree builder's own use
+are 1.623 and 1.845 ns from ``clk_half`` (midpoint 1.734 ns) and 1.554 and
+1.703 ns from ``clk_main`` (midpoint 1.628 ns). The tree builder's own use
 of that latency is turned off (``flow/lambro_dbf.mk``). The partition was
 hardened with 0 to 0.15 ns of source latency on each clock pin, so the top
 must reach one partition's two pins within 0.15 ns of each other. The flat
-check measures 0.100 ns (``u_beam0`` and ``u_beam1``, slow corner) at
+check measures 0.060 ns (``u_beam0`` and ``u_beam1``, slow corner) at
 worst. Seen from its pins, the partition's mean insertion delay to its
-registers is 1.788 ns for clk_main and 1.743 ns for clk_half at the slow
-corner, and 0.774 and 0.800 ns at the fast one (``beam_part_slow.latency``
+registers is 1.677 ns for clk_main and 1.753 ns for clk_half at the slow
+corner, and 0.720 and 0.826 ns at the fast one (``beam_part_slow.latency``
 and ``beam_part_fast.latency``, written with the views by
-``flow/views.tcl``, one corner a session). The partition was closed and
-signed off with an ``sg13g2_buf_8`` on its clock pins, and its views are
-written with an ideal edge there. In the block each pair
-of partition pins hangs on one ``sg13g2_buf_16``, and the pins see a
-117 to 130 ps edge at the slow corner, which puts the partition's
-registers about 0.05 ns later than the views say. Flat timing, and so
-every figure above, includes it.
+``flow/views.tcl``, one corner a session).
+
+In the block each pair of partition pins hangs on one ``sg13g2_buf_16``.
+The partition's views are written with the edge that this trunk gives the
+pins at each corner (``CLOCK_PIN_EDGE`` in ``flow/beam_part.mk``), and
+``make pin-edge`` fails if any partition clock pin of the final top sees a
+slower one. The partition's own sign-off still drives its clock pins with
+an ``sg13g2_buf_8``, because sign-off requires a driving cell on every
+port. Only the views take the measured edge.
+
+======  ====================  ================================
+Corner  Edge in views (ns)    Slowest pin, run 19 (ns)
+======  ====================  ================================
+slow    0.130                 0.1278 (``u_beam2/clk_half``)
+typ     0.089                 0.0874 (``u_beam2/clk_half``)
+fast    0.066                 0.0643 (``u_beam2/clk_half``)
+======  ====================  ================================
 
 Phase outputs
 -------------
@@ -207,8 +219,8 @@ registers.
 ================  ========  ===================================================
 Reset             Domain    Holds in reset
 ================  ========  ===================================================
-``rst_main_n``    clk_main  in each partition, the lanes, the weight port and
-                            the sample register
+``rst_main_n``    clk_main  in each partition, the weight port, the weight read
+                            counter and the lane steering
 ``rst_half_n``    clk_half  the serializer, equalizer, broadcast copies and the
                             merge's partition reads, and in each partition the
                             counters, tags, averager, correction, covariance,
@@ -263,7 +275,7 @@ Chain      Domain                        Flops   Ports
 0          top clk_main                  15      ``scan_in[0]``, ``scan_out[0]``
 1          top clk_half                  1,306   ``scan_in[1]``, ``scan_out[1]``
 2          top clk_qtr                   393     ``scan_in[2]``, ``scan_out[2]``
-3 + 2p     ``u_beamp`` clk_main          411     ``scan_in[3+2p]``, ``scan_out[3+2p]``
+3 + 2p     ``u_beamp`` clk_main          412     ``scan_in[3+2p]``, ``scan_out[3+2p]``
 4 + 2p     ``u_beamp`` clk_half          2,413   ``scan_in[4+2p]``, ``scan_out[4+2p]``
 =========  ============================  ======  ===============================
 
@@ -344,21 +356,21 @@ The read-back checks are these:
   Timed with its corner's SPEF, it must give the worst setup and hold slack
   of every clock, within 1 ps and on the same endpoints, that the
   project's constraints give in the same session setup. The worst figures
-  of the release pair, in ns from run 17's sign-off runs, are
+  of the release pair, in ns from run 19's sign-off runs, are
 
 ==============  =====  ===============================  ==============================
 Level           Mode   Setup, slow                      Hold, fast
 ==============  =====  ===============================  ==============================
-``lambro_dbf``  func   +0.868                           +0.081
-``lambro_dbf``  shift  +23.994                          +0.081
-``beam_part``   func   +0.159                           +0.068
-``beam_part``   shift  +22.090                          +0.068
+``lambro_dbf``  func   +1.127                           +0.081
+``lambro_dbf``  shift  +24.610                          +0.081
+``beam_part``   func   +0.171                           +0.080
+``beam_part``   shift  +22.115                          +0.080
 ==============  =====  ===============================  ==============================
 
 These rest on the partition's timing models at the top level, so the top's
 rows are estimates. The flat figures across both levels are
-+0.159 ns for functional setup at the slow corner and +0.068 ns for
-functional hold at the fast corner (run 17, own check ``flat-timing``).
++0.171 ns for functional setup at the slow corner and +0.080 ns for
+functional hold at the fast corner (run 19, own check ``flat-timing``).
 
 ``make handoff-bad`` damages a copy of the views (clk_half faster in one
 SDC, ``sdc.tcl`` sourced in another, a SPEF removed, the partition's GDS in
@@ -462,6 +474,64 @@ Static IR drop, top             0.107%               0.107%
 Power, workload, typical        90.54 mW             90.22 mW
 ==============================  ===================  ====================
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the outline, every pin of the top and its order, the
+port budgets, the supply straps and the format of every view. The
+hand-off still compares the top's LEF pins with release 1.2's. Four
+things change for the chip.
+
+- Two faults of the logic are fixed (*Lambro-DBF interface*, sections
+  Dwells and Partition ports). A lone ``rst_main_n`` at a partition's pins
+  that ended inside a pulse left every later gate of the pulse and its
+  dwell with the lanes' last sums. The weight reads now pick up again in
+  step with the sample count at the first main edge out of the reset.
+  A dropped pulse was framed by the gate count register and could swallow
+  the packets and dwells behind it. It now ends at its own end beat, or
+  after the 64 x G beats that the gate count register gives if that comes
+  first. The first fix adds one clk_main register to each partition, and
+  chains 3, 5, 7 and 9 are one flop longer than in release 2.0 (section
+  `Scan`_).
+- Every spare flop can be hooked up. Each partition keeps a flop in 23 of
+  its 24 spare groups and the top in 14 of its 16. A group with no
+  register within 225 um has none (the partition's g23, the top's g14 and
+  g15). Every spare flop has a clock point, a reset, a chain neighbour and
+  a scan enable within that reach (``make spare-hookup``, 23 of 23 and 14
+  of 14 in run 19). A clock point is a leaf with a free slot or a tree
+  buffer kept with no load and ``dont_touch`` (*Lambro-DBF plan*, section
+  Clock points). Such buffers number 12 in each partition and 23 at the
+  top, most of them named ``clkpt_*``. A chip-level check that removes or
+  reports unloaded buffers must leave them alone.
+- The partition's views take the edge that the top's trunk gives the
+  partition clock pins at each corner, where release 2.0's views took an
+  ideal edge (section `Clocks`_). A chip-level run that times the block
+  with the partition models rather than flat therefore no longer sees the
+  partitions' registers about 0.05 ns early.
+- The mean arrivals at the block's registers, from which the port budgets
+  count, have moved by up to 0.123 ns (clk_qtr at the slow corner, later
+  than in release 2.0). Bus timing closed against release 2.0's arrivals
+  must be checked again against those in section `Clocks`_.
+
+=======================================  ===================  ====================
+Figure                                   Release 2.0          Release 2.1
+=======================================  ===================  ====================
+Top setup, func, slow                    +0.868 ns            +1.127 ns
+Top hold, fast, both modes               +0.081 ns            +0.081 ns
+Flat setup, func, slow                   +0.159 ns            +0.171 ns
+Flat hold, func, fast                    +0.068 ns            +0.080 ns
+Flat hold, shift, fast                   +0.068 ns            +0.053 ns
+Insertion, slow, at most                 3.757 ns             3.750 ns
+Skew, slow, at most                      0.327 ns             0.355 ns
+Crossing registers, slow/fast            0.313 / 0.149 ns     0.291 / 0.235 ns
+Partition clock pins apart               0.100 ns             0.060 ns
+Mean arrival of clk_qtr, slow/fast       3.477 / 1.487 ns     3.600 / 1.514 ns
+Clock pin edge in the views, slow        ideal                0.130 ns
+Spare flops hooked up, partition/top     17 of 24, 7 of 16    23 of 23, 14 of 14
+Static IR drop, top                      0.107%               0.111%
+Power, workload, typical                 90.22 mW             91.01 mW
+=======================================  ===================  ====================
+
 Open
 ----
 
@@ -472,13 +542,9 @@ Open
   partition models is an estimate until it is timed flat.
 - One SDC per mode for all corners is not delivered, since OpenSTA times
   the generated clocks wrongly with several corners in one session.
-- Flat hold at the fast corner is +0.068 ns in release 2.0, on
-  ``u_beam0/u_correct/u_store/u_macro/A_DIN[35]`` in functional mode and
-  on ``out_data[28]`` in shift, the block's worst hold slack.
-- The partitions' clock pins see a slower edge than the partition's views
-  assume (section `Clocks`_). A chip-level run that times the block with
-  the partition models rather than flat sees the partitions' registers
-  about 0.05 ns early at the slow corner and 0.02 ns at the fast one.
+- Flat hold at the fast corner is +0.080 ns in functional mode, on
+  ``u_beam3/u_covariance/u_store_b/u_macro/A_ADDR[9]``, and +0.053 ns in
+  shift, on ``out_data[28]``, the block's worst hold slack (run 19).
 - The static IR figures leave out the chip's grid, and no chip-level run
   has yet placed the abstract or routed to its pins.
 - The flow's stages and sign-off read the same standard-cell Liberty

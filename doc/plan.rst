@@ -566,6 +566,15 @@ in status bits 23:20     protocol errors. A 4-bit saturating count beside      b
                          release 1.1's routed top. From release 2.0 it is in
                          the base RTL, model and bench, and both levels are
                          built from them
+``bp_control`` resumes   A lone ``rst_main_n`` ending inside a pulse stopped   ``make reset-alone``, two
+the weight reads after   the clk_main reads until the next start while the     of ten runs failed before
+a lone ``rst_main_n``    clk_half counter ran on, so every later gate got      and all ten pass after;
+                         the lanes' last sums (design review R2-26). One new   bench run
+                         register marks the first edge out of reset            ``reset_traffic`` at the
+                                                                               partition (run 19)
+``dbf_deframer`` ends a  A dropped pulse framed by the gate count register     bench run
+dropped pulse at its     swallowed the packets and dwells behind it (design    ``dwell_limits``, which
+end beat                 review R2-27). No new register                        failed before (run 19)
 =======================  ====================================================  ==========================
 
 Spare cells
@@ -759,14 +768,14 @@ buffer as a leaf of its domain with eight free slots. The stage writes
 reports how far the clock points arrive from their domain's registers at
 the tree stage.
 
-In run 18 the partition has 29 stand-ins, of which 9 got a buffer of their
-own and 12 left a buffer with no load; the top has 27, 18 and 19. At the
-tree stage the partition's clock points arrive within 0.025 ns before and
-0.097 ns after the mean of their domain's registers at the slow corner,
-and the top's at most 0.251 ns after it (clk_half, whose registers span
-0.202 ns), and ``make spare-hookup`` finds a hookup for all 23 of the partition's
-spare flops and all 14 of the top's. The change of feed after run 18 moves
-some clock points of the top one buffer later. The partition's g20 and g21 bring
+In run 19 the partition has 29 stand-ins, of which 8 got a buffer of their
+own and 12 left a buffer with no load; the top has 27, 22 and 23. At the
+tree stage the partition's clock points arrive between 0.009 and 0.259 ns
+after the mean of their domain's registers at the slow corner (clk_half,
+whose registers span 0.220 ns), and the top's from 0.097 ns before to
+0.270 ns after it (``runs/reports/19/clock_points_*.txt``). ``make
+spare-hookup`` finds a hookup for all 23 of the partition's spare flops
+and all 14 of the top's. The partition's g20 and g21 bring
 clk_half into the side strip beside the middle macro, which had no clk_half
 register, so that band gets a tap and a balance chain of its own (design
 review R2-17).

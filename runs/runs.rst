@@ -289,3 +289,13 @@ standard-cell area in um2.
      - 0
      - pass (partition)
      - partition 57.43% utilization
+   * - `19 <19-release-2.1.rst>`_
+     - ``3153727``
+     - both
+     - release 2.1: the partition's reads resume after a lone ``rst_main_n``, dropped pulses end at their end beat, the partition's bench cuts its resets through a copy of the top; ``make signoff`` of a clean clone, its first call stopped at the top's fanout (R2-29, fixed), its second SIGNOFF PASS for ``beam_part`` (29 checks) and ``lambro_dbf`` (30) with every own check passing, spare flops 23 of 23 and 14 of 14; ``make release`` SIGNOFF PASS at both levels and ``make handoff`` passed at ``9a2879e``
+     - +0.171 partition, +1.127 top in sign-off; +0.171 flat
+     - 0
+     - +0.080 partition, +0.081 top in sign-off, fast; +0.080 func, +0.053 shift flat
+     - 0
+     - pass
+     - 564,300 (partition), 269,034 (top)

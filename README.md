@@ -11,156 +11,144 @@ lag-1 product of H) over a dwell to the moment processor. The top level
 generation, and four copies of one hardened partition `beam_part`, each with
 four SRAM macros.
 
-![Release 2.0's top with its four partitions and 16 spare-cell groups (red, with their 225 um reach in blue), from run 17's final GDS (scripts/spare_map.py)](runs/img/lambro_dbf_17_spares.png)
+![Release 2.1's top with its four partitions and 16 spare-cell groups (red, with their 225 um reach in blue), from run 19's final GDS (scripts/spare_map.py)](runs/img/lambro_dbf_19_spares.png)
 
-**Status.** Release 2.0 is the signed-off release. It is a respin of the
-base layers that takes ECO 1's abandoned-dwell count into the RTL, carries
-spare cells at both levels for metal-only changes, balances the clocks by
-the trees instead of delay chains, and fixes at their cause the flow
-weaknesses that were frozen with release 1.1. Run 17 built it from a clean
-clone of commit `f7c7063` with one `make signoff` (1 h 46 min at eight
-threads), and both levels printed SIGNOFF PASS with every own check of
-`make signoff` passing; `make release` and `make handoff` passed on that
-build (section Release 2.0). On that build `make spare-hookup` fails:
-fewer spare flops can be clocked than the plan's sizing assumed. Release
-1.2 is its predecessor and is rebuilt from commit `6509df7` (section
-Release 1.2).
-
-Release 2.1, which fixes that and gives the partition's views the top's
-clock-pin edge, is not yet signed off. Run 18 (`runs/18-release-2.1.rst`)
-built it with `make signoff`: the partition signed off, every own check
-that ran passed, `make spare-hookup` found all 23 of each partition's and
-all 14 of the top's spare flops hooked up, and `make pin-edge` passed, but
-the top's sign-off failed on one clock buffer driving ten loads against
-eight (design review R2-25). The fix is on main and has not been built
-through sign-off, so the flat checks, `make release` and `make handoff`
-of release 2.1 have not run (open items).
+**Status.** Release 2.1 is the signed-off release. It is release 2.0's
+layout flow with two RTL faults fixed at their cause (a lone `rst_main_n`
+at a partition's pins, and the framing of a dropped pulse), spare flops
+that a metal-only change can hook up at both levels, partition views that
+take the clock-pin edge the top gives them, and the partition tested at
+its reset pins by sign-off's own bench. Run 19 built it with `make
+signoff` from a clean clone of main (section Release 2.1): both levels
+printed SIGNOFF PASS and every own check of `make signoff` passed.
+`make release` (SIGNOFF PASS at both levels) and `make handoff` passed
+on that build at commit `9a2879e`, which adds only run 19's records.
+Release 2.0 is its predecessor and is rebuilt from commit
+`f7c7063` (section Release 2.0).
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
-`doc/plan.rst` (RTL freeze and outline): die 3,948.96 x 2,131.92 um
+*Lambro-DBF plan* (RTL freeze and outline): die 3,948.96 x 2,131.92 um
 (8,418,867 um2, 1.85:1), four partitions of 963.36 x 1,893.78 um in a row
 on the north edge, 25 um apart. After the freeze, an RTL change needs a
 reason from a report, a review finding or a failing test. The changes
 since are listed in the plan's table: each reset alone at the
-partition's pins, and ECO 1's change request, which release 2.0 takes
-into the base RTL. Runs are listed in `runs/runs.rst`.
+partition's pins, ECO 1's change request, which release 2.0 takes
+into the base RTL, and release 2.1's two fixes (design review R2-26 and
+R2-27). Runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
-Every figure is from run 17, release 2.0, built at commit `f7c7063` by one
-`make signoff` from a clean clone. Sign-off figures are those of its record
-runs (`runs/signoff.csv`, `runs/reports/17/*_signoff.txt`), and flat
-figures those of its own checks (`runs/reports/17/`).
+Every figure is from run 19, release 2.1, built by `make signoff` from a
+clean clone of main whose last call ran at commit `3153727` (run 19's
+record). Sign-off figures are those of its record runs (`runs/signoff.csv`,
+`runs/reports/19/*_signoff.txt`), and flat figures those of its own checks
+(`runs/reports/19/`).
 
-| Target | Limit | Release 2.0 (run 17) |
+| Target | Limit | Release 2.1 (run 19) |
 |---|---|---|
 | Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, sign-off of both levels) |
 | Input beat to beam accumulator | at most 10 half cycles | 7.5 (`make input-latency`, Icarus and yosys forms) |
 | Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1); goal `die_area_um2` met at both levels; every top pin and its order as in release 1.2 (`make handoff`, check `pins`) |
-| Partition utilization | 54 to 58% final | 57.38%, spares included |
-| Setup and hold, partition | met at every corner, both modes | setup +0.159 ns (func, slow), hold +0.068 ns (fast) |
-| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.868 ns (func, slow), hold +0.081 ns (fast) |
-| Electrical limits | none over | none over at either level (19 of 19 items each); worst SRAM output 61.07 fF against 64 |
-| Flat timing across levels | met at every corner, both modes | func setup +0.159 ns (slow), hold +0.068 ns (fast) in func and in shift |
-| Insertion delay | at most 5.1 ns per functional clock | flat 3.744, 3.757, 3.602 ns (clk_main, clk_half, clk_qtr), slow |
-| Skew | at most 0.8 ns, crossings included; 0.65 ns inside a partition | flat 0.288, 0.327, 0.201 ns, at most 0.313 ns inside a partition; crossing registers at most 0.313 ns (slow) and 0.149 ns (fast) |
-| Partition clock pins | at most 0.15 ns apart | 0.100 ns (flat, slow) |
-| Hold buffers | under 10% of cell area | partition 1.52%, top 2.77%, block 1.66% |
-| Static IR drop | 1.5% per level | partition 0.066%, top 0.107% |
+| Partition utilization | 54 to 58% final | 57.45%, spares included |
+| Setup and hold, partition | met at every corner, both modes | setup +0.171 ns (func, slow), hold +0.080 ns (fast) |
+| Setup and hold, top with the partition's views | met at every corner, both modes | setup +1.127 ns (func, slow), hold +0.081 ns (fast) |
+| Electrical limits | none over | none over at either level (19 of 19 items each) |
+| Flat timing across levels | met at every corner, both modes | func setup +0.171 ns (slow), hold +0.080 ns (fast); shift hold +0.053 ns (fast, `out_data[28]`) |
+| Insertion delay | at most 5.1 ns per functional clock | flat 3.633, 3.750, 3.745 ns (clk_main, clk_half, clk_qtr), slow |
+| Skew | at most 0.8 ns, crossings included; 0.65 ns inside a partition | flat 0.214, 0.355, 0.232 ns, at most 0.233 ns inside a partition; crossing registers at most 0.291 ns (slow) and 0.235 ns (fast) |
+| Partition clock pins | at most 0.15 ns apart | 0.060 ns (flat, slow) |
+| Hold buffers | under 10% of cell area | partition 1.41%, top 2.62%, block 1.54% |
+| Static IR drop | 1.5% per level | partition 0.083%, top 0.111% |
 | DRC, LVS | clean | clean at both levels (sign-off) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (top: 515 lines, 220 branches) |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 26/30 and 18/20, top 28/30 and 20/20; the surviving mutants are proved equivalent (`make mutants-prove`) |
-| Partition cells | planned 18,000 | 40,499 placed (macros and filler aside), LANES = 1 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition: 301 lines, 146 branches; top: 521, 221) |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 26/30 and 17/20, top 28/30 and 20/20; the surviving mutants are proved equivalent (`make mutants-prove`) |
+| Partition cells | planned 18,000 | 40,184 placed (macros and filler aside), LANES = 1 |
 | Strict antenna deck (own check) | ratio at most 200, 220 may stand | 0 markers on the top's GDS, partitions merged (`make antenna-strict`) |
 
 The partition is larger than planned at any lane count. One lane (eight
 beams per chip) was chosen as the nearest (run 01).
 
-## Release 2.0
+## Release 2.1
 
 | Item | Value |
 |---|---|
-| Version | 2.0: a respin of the base layers of both levels |
-| Build | run 17, one `make signoff` of a clean clone at commit `f7c7063`; record `runs/17-release-2.0.rst` |
-| Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures in `runs/signoff.csv` (commit `3d330d1`); release runs (`make release`) SIGNOFF PASS at both levels, `runs/reports/17/*_release.txt` |
-| Hand-off | `make handoff` on run 17's build at `3d330d1`: 31 files in `build/handoff/`, manifest naming release 2.0, read back in OpenROAD and KLayout, written constraints timing as the project's within 1 ps, the top's 148 LEF pins equal to release 1.2's |
-| Integration notes | `doc/integration.rst` (figures of release 2.0) |
-| Open | the items below; none is a sign-off item of release 2.0. The spare-flop hookup miss of release 2.0 is fixed on main, so `signoff/pending` is empty |
+| Version | 2.1: release 2.0 with two RTL fixes, usable spare flops and the views' pin edge; a respin of both levels |
+| Build | run 19, `make signoff` of a clean clone of main, its last call at commit `3153727`; record `runs/19-release-2.1.rst` |
+| Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures in `runs/signoff.csv` (commit `9a2879e`); release runs (`make release`) SIGNOFF PASS for `beam_part` (30 checks) and `lambro_dbf` (31) at `9a2879e`, `runs/reports/19/*_release.txt` |
+| Hand-off | `make handoff` on run 19's build at `9a2879e`: 31 files in `build/handoff/`, manifest naming release 2.1, read back in OpenROAD and KLayout, written constraints timing as the project's within 1 ps at every level, mode and corner, the top's 148 LEF pins equal to release 1.2's |
+| Integration notes | `doc/integration.rst` (figures of release 2.1, section Release 2.1 for what changes for the chip) |
+| Open | the items below; none is a sign-off item, and `signoff/pending` is empty |
 
 | Change | Where |
 |---|---|
-| ECO 1's abandoned-dwell count in the base RTL, model and bench (bench run `abandoned_dwells` at both levels); the ECO 1 flow leaves `make signoff` and stays at `6509df7` | `rtl/dbf_deframer.sv`, `doc/plan.rst` (table of changes after the freeze) |
-| Spare cells at both levels (24 groups per partition, 16 at the top), created after global placement, inputs tied, gates `dont_touch`, flops free, in no chain and on no clock; listed and checked by `make check-floorplan` (`make check-spares-bad` fails on a damaged copy); reach table rebuilt by `make spare-reach` | `flow/spares.py`, plan section Spare cells |
-| Clocks balanced by the trees: clock gates in the middle of their registers, `buf_16` trunk and taps, Metal4 wire values for the clock estimate, buffers only for balance at both levels (`make clock-cells` fails on a delay cell on any clock path), and the top's path to the partitions two buffers shorter | `flow/cts.py`, plan section Clock budgets |
-| Flow weaknesses of release 1.1 fixed at their cause: ECO rounds repair on their extracted parasitics, input diodes beside their gates, port names kept by the detour buffers, the antenna deck named once, no twin helpers | `flow/eco.py`, `flow/session.py`, `flow/detour.py`, `scripts/antenna_strict.py` |
+| A lone `rst_main_n` that ends inside a pulse no longer leaves every later gate with the lanes' last sums: the weight reads pick up in step with the sample count (R2-26); `make reset-alone` exempts only the gates that met the reset, and its damaged copy `resume` fails | `rtl/bp_control.sv`, `tests/reset/`, *Lambro-DBF interface* (Partition ports) |
+| A dropped pulse ends at its own end beat, or at the gate count register's length if that comes first, so it no longer swallows the packets and dwells behind it (R2-27); bench run `dwell_limits` | `rtl/dbf_deframer.sv`, `model/`, *Lambro-DBF interface* (Dwells) |
+| The partition's sign-off bench runs on a copy of the top whose partition resets it can cut, and `reset_traffic` cuts them for two cycles in mid-pulse (R2-28); `make cut-top` keeps the copy current | `scripts/cut_top.py`, `tb/`, `designs/beam_part.json` |
+| Spare groups with no register within reach have no flop (23 per partition, 14 at the top), and the tree stage leaves a clock point at every spare flop, so each has a clock, reset, chain neighbour and scan enable within reach (`make spare-hookup`, a step of `make signoff`) | `flow/cts.py`, `flow/route.py`, plan section Clock points |
+| The partition's views take the edge that the top's trunk gives their clock pins at each corner, and `make pin-edge` checks it on the built top | `flow/views.tcl`, `flow/beam_part.mk` |
+| Far registers of one clock leaf share a reach buffer, and the tree stage stops on a net over eight loads | `flow/cts.py` |
+| The route stage gives a gate still over the antenna rule after both diode rounds its next drive strength | `flow/route.py` |
 
-| Figure | Release 1.2 (run 14) | Release 2.0 (run 17) |
+| Figure | Release 2.0 (run 17) | Release 2.1 (run 19) |
 |---|---|---|
-| Top setup, func, slow / hold, fast | +0.690 / +0.084 ns | +0.868 / +0.081 ns |
-| Partition setup, func, slow / hold, fast | +0.176 / +0.054 ns | +0.159 / +0.068 ns |
-| Flat setup, slow / hold, fast | +0.256 / +0.080 ns | +0.159 / +0.068 ns |
-| Flat insertion, slow (clk_main, clk_half, clk_qtr) | 4.694, 4.504, 4.507 ns | 3.744, 3.757, 3.602 ns (goal 3.8 ns met) |
-| Flat skew, slow | 0.401, 0.496, 0.422 ns | 0.288, 0.327, 0.201 ns |
-| Crossing registers, slow / fast | 0.389 / 0.227 ns | 0.313 / 0.149 ns |
-| Partition registers behind the pins, slow | clk_half 2.03 to 2.46 ns, clk_main 2.55 to 2.60 ns | clk_half 1.71 to 2.01 ns, clk_main 1.86 to 1.91 ns |
-| Delay cells on clock paths | 13 `dlygate4sd3_1` at the top | none at either level |
-| Partition's clk_main pin chain | 17 `buf_2`, 1.810 ns | 10 `buf_2`, 1.075 ns |
-| Top's clk_main alignment | 9 cells, 2.967 ns | 19 `buf_2`, 2.146 ns |
-| Clock network power, partition / top | 4.90 / 3.43 mW | 4.86 / 3.44 mW |
-| Power, workload, typical | 90.54 mW | 90.22 mW |
-| Hold buffers, partition / top | 2.28% / 3.66% | 1.52% / 2.77% |
-| Utilization, partition | 57.42% | 57.38% with 4,311 um2 of spares |
-| Spare cells | none | 24 groups per partition, 16 at the top |
+| Top setup, func, slow / hold, fast | +0.868 / +0.081 ns | +1.127 / +0.081 ns |
+| Partition setup, func, slow / hold, fast | +0.159 / +0.068 ns | +0.171 / +0.080 ns |
+| Flat setup, slow / hold, fast (func, shift) | +0.159 / +0.068, +0.068 ns | +0.171 / +0.080, +0.053 ns |
+| Flat insertion, slow (clk_main, clk_half, clk_qtr) | 3.744, 3.757, 3.602 ns | 3.633, 3.750, 3.745 ns |
+| Flat skew, slow | 0.288, 0.327, 0.201 ns | 0.214, 0.355, 0.232 ns |
+| Crossing registers, slow / fast | 0.313 / 0.149 ns | 0.291 / 0.235 ns |
+| Partition clock pins apart | 0.100 ns | 0.060 ns |
+| Clock network power, partition / top | 4.86 / 3.44 mW | 4.92 / 3.71 mW |
+| Power, workload, typical | 90.22 mW | 91.01 mW |
+| Hold buffers, partition / top | 1.52% / 2.77% | 1.41% / 2.62% |
+| Utilization, partition | 57.38% | 57.45% |
+| Spare flops with a hookup, partition / top | 17 of 24, 7 of 16 | 23 of 23, 14 of 14 |
 
-Main after `f7c7063` no longer builds release 2.0's layout: it adds the
-spare clock points, the views' clock-pin edge, the route stage's antenna
-gate resize and the hand-off name of release 2.1 (run 18). Release 2.0 is
-rebuilt by `make signoff` from a clean clone of `f7c7063`, then `make
-release` and `make handoff` there at `3d330d1` (run 17's record).
+Open items of release 2.1:
 
-The design review of the clock and spare-cell changes is in
-`doc/design_review.rst` (sections Release 2.0 review and Second clock
-attempt, R2-1 to R2-15).
-
-Open items of release 2.0:
-
-- In release 2.0 a spare flop cannot be hooked up for a metal-only change
-  at 7 of the partition's 24 groups and 9 of the top's 16, so the top's
-  spares hold 7 usable flops against ECO 1's 12 (R2-6). Main fixes it with
-  flopless groups where no register is within reach and stand-in sinks
-  that make the trees leave a clock point at each spare flop, and run 18
-  hooked up every one, but its top failed sign-off on the fanout of one
-  clock point's feed (R2-25). The fix of that is on main, unbuilt; the
-  next `make signoff` of main, then `make release` and `make handoff`,
-  would make release 2.1.
-- In release 2.0 the partitions' clock pins see a 117 to 130 ps edge at
-  the slow corner, and the partition's views assume an ideal edge; about
-  0.05 ns inside each partition is seen only by flat timing (R2-10,
-  R2-15). On main the views take the top's edge at each corner and `make
-  pin-edge` checks it (run 18: 0.1281 ns against 0.130 at slow). The
-  partition's own sign-off keeps its `buf_8`, since sign-off wants a
-  driving cell on every port.
-- The clock points cost about 0.2 mW of clock power per level in run 18
-  (R2-17), and their arrival after the final extraction is not timed
-  (R2-16). The other findings of the clock-point review are R2-18 to
-  R2-24.
-- The clk_main and clk_half pins of u_beam0 and u_beam1 are reached
-  0.100 ns apart against the 0.15 ns window, balanced on the placement
-  estimate only (R2-11).
+- The clock points' arrival after the final extraction is not timed
+  (R2-16). At the tree stage they come at most 0.259 ns after their
+  domain's mean in the partition and 0.270 ns after it at the top. They
+  cost about 0.2 mW of clock power per level (R2-17). The other findings
+  of the clock-point review are R2-18 to R2-24.
+- The partition's own sign-off still drives its clock pins with an
+  `sg13g2_buf_8`, since sign-off wants a driving cell on every port; only
+  its views take the top's measured edge (R2-10).
 - The route stage times clocks with the platform's wire values (R2-9).
   The trunk's pin reach is still decided per branch, and the tree stage
-  now stops where that would leave partition pins at unequal depth
-  (R2-12).
+  stops where that would leave partition pins at unequal depth (R2-12).
 - The top's second repair round falls back to the placement estimate for
   its `repair_design` where a net's global route no longer reaches its
   pins (RSZ-0074).
 - A top input that drives a partition pin gets its diode where
   legalization puts it, not at the pin.
+- `make spare-hookup-bad` and `make pin-edge-bad` need a built pair, so
+  `make ci` does not run them; each failed as it must on run 18's build.
+- The window of gates that met a lone `rst_main_n` is checked only with a
+  cut in the middle of gate 1; a sweep of the cut over a gate boundary was
+  run once outside the tree (R2-26's commit).
 - Twin code paths: `flow/report.tcl` excuses spare flops by name while
   `scripts/flat_link.tcl` also asks for a tie driver; `read_kept_parasitics`
   writes a second scaled SPEF per corner; `flow/place.py` keeps its own
-  distance and stray adoption beside `flow/stray.py`.
+  distance and stray adoption beside `flow/stray.py`; the route stage's
+  antenna gate round repeats the diode rounds' tool sequence;
+  `tests/clocks/clock_points.py` parses latencies as `flow/measure.py` does.
+
+## Release 2.0
+
+| Item | Value |
+|---|---|
+| Version | 2.0: a respin of the base layers that took ECO 1's abandoned-dwell count into the RTL, carried spare cells at both levels and balanced the clocks by the trees |
+| Build | run 17, one `make signoff` of a clean clone at commit `f7c7063`; record `runs/17-release-2.0.rst` |
+| Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures committed at `3d330d1`; release runs SIGNOFF PASS at both levels, `runs/reports/17/*_release.txt` |
+| Hand-off | `make handoff` on run 17's build at `3d330d1`: 31 files, manifest naming release 2.0, the top's 148 LEF pins equal to release 1.2's |
+| Open at its release | `make spare-hookup` fails: 7 of the partition's 24 spare flops and 9 of the top's 16 cannot be hooked up for a metal-only change (R2-6); the views assume an ideal edge at the partition's clock pins (R2-10); both are fixed in release 2.1 |
+| Rebuild | `make signoff` from a clean clone of `f7c7063` (1 h 46 min at eight threads), then `make release` and `make handoff` there at `3d330d1` |
+
+The design review of release 2.0's clock and spare-cell changes is in
+`doc/design_review.rst` (R2-1 to R2-15), and of release 2.1's (R2-16 to
+R2-29).
 
 ## Release 1.2
 
@@ -225,7 +213,7 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, bench, coverage and mutants at both levels, equivalence proofs of the surviving mutants, four-state run, input latency, each partition reset alone, the strict antenna check's bad case, partition flow through placement, early constraint checks, floorplan check and its bad cases (spare cells in a chain, on a clock, with a floating input), the spare reach table and its bad case |
+| `make ci` | the test command: the partition bench's copy of the top checked against the top and its bad case, model checks, bench, coverage and mutants at both levels, equivalence proofs of the surviving mutants, four-state run, input latency, each partition reset alone, the strict antenna check's bad case, partition flow through placement, early constraint checks, floorplan check and its bad cases (spare cells in a chain, on a clock, with a floating input), the spare reach table and its bad case |
 | `make final-beam_part` | partition from RTL to GDS (`build/beam_part/`); stages are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (repair in functional mode, then hold in scan shift), `final` |
 | `make views-beam_part` | the partition's LEF and Liberty views, one corner a session |
 | `make final-lambro_dbf` | top level to GDS around the partition's views |
@@ -234,13 +222,13 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make handoff` | views for chip integration from the signed-off pair into `build/handoff/`, read back and checked (`doc/integration.rst`), the top's LEF pins compared with release 1.2's (`runs/reports/14/eco/lambro_dbf_pins.lef`) |
 | `make clock-skew-flat`, `make clock-skew-flat-beam_part` | flat insertion, skew (0.8 ns, and 0.65 ns inside a partition), crossings and partition pins, of the pair and of the partition alone (steps of `make signoff`) |
 | `make spare-reach` | the plan's spare reach table rebuilt from the slow Liberty, and the o21ai case timed in OpenSTA; fails when a row is more than 5 um off |
-| `make spare-hookup` | for each spare flop of both final levels, a clock leaf or clock point with a free slot, a reset, a chain neighbour and a scan enable within reach (a step of `make signoff`); fails on release 2.0, passes on run 18 |
+| `make spare-hookup` | for each spare flop of both final levels, a clock leaf or clock point with a free slot, a reset, a chain neighbour and a scan enable within reach (a step of `make signoff`); fails on release 2.0, passes on run 19 |
 | `make pin-edge` | the edge at each partition clock pin of the final top at each corner, against the edge the partition's views take (a step of `make signoff`) |
 | `make clock-means` | mean clock arrival at the block's registers at each corner, flat (`runs/reports/RUN/clock_means.txt`) |
 | `make clock-cells` | the cells on every clock path of both levels, by type and by balance role; fails on a delay cell (report in `runs/reports/RUN/`) |
 | `make crossing-skew`, `make hold-buffer-report` | the two hand-off reports, written to `runs/reports/RUN/` |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck (sign-off's closing notes) on the top's GDS, partitions merged; report in `runs/reports/RUN/` |
-| `make reset-alone` | each partition reset alone in mid-traffic, at the partition's pins |
+| `make reset-alone` | each partition reset alone in mid-traffic, at the partition's pins, with only the gates that met a lone `rst_main_n` exempted |
 | `make mutants-prove` | equivalence proofs of the mutants that sign-off leaves alive |
 | `make fourstate` | four-state Icarus start-up run of the RTL |
 | `make scan-shift` | shift through every chain of the final netlists |
