@@ -81,28 +81,28 @@ Both levels signed off and every own check of ``make signoff`` passed.
     SIGNOFF PASS beam_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lambro_dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-=====================================  ==================  ==================
-Figure                                 Release 2.0 (r17)   Run 19
-=====================================  ==================  ==================
-Partition setup, func, slow            +0.159 ns           +0.171 ns
-Partition hold, fast                   +0.068 ns           +0.080 ns
-Partition clock network power          4.86 mW             4.92 mW
-Partition static IR drop               0.066%              0.083%
-Partition utilization, final           57.38%              57.45%
-Top setup, func, slow                  +0.868 ns           +1.127 ns
-Top hold, fast                         +0.081 ns           +0.081 ns
-Top clock network power                3.44 mW             3.71 mW
-Top static IR drop                     0.107%              0.111%
-Power, workload, typical               90.22 mW            91.01 mW
-Flat setup, func, slow                 +0.159 ns           +0.171 ns
-Flat hold, fast, func / shift          +0.068 / +0.068 ns  +0.080 / +0.053 ns
-Flat insertion, slow, at most          3.757 ns            3.750 ns
-Flat skew, slow, at most               0.327 ns            0.355 ns
-Crossing registers, slow / fast        0.313 / 0.149 ns    0.291 / 0.235 ns
-Partition clock pins apart             0.100 ns            0.060 ns
-Hold buffers, partition / top / block  1.52 / 2.77 / 1.66% 1.41 / 2.62 / 1.54%
-Spare flops hooked up, partition / top 17 of 24, 7 of 16   23 of 23, 14 of 14
-=====================================  ==================  ==================
+======================================  ===================  ===================
+Figure                                  Release 2.0 (r17)    Run 19
+======================================  ===================  ===================
+Partition setup, func, slow             +0.159 ns            +0.171 ns
+Partition hold, fast                    +0.068 ns            +0.080 ns
+Partition clock network power           4.86 mW              4.92 mW
+Partition static IR drop                0.066%               0.083%
+Partition utilization, final            57.38%               57.45%
+Top setup, func, slow                   +0.868 ns            +1.127 ns
+Top hold, fast                          +0.081 ns            +0.081 ns
+Top clock network power                 3.44 mW              3.71 mW
+Top static IR drop                      0.107%               0.111%
+Power, workload, typical                90.22 mW             91.01 mW
+Flat setup, func, slow                  +0.159 ns            +0.171 ns
+Flat hold, fast, func / shift           +0.068 / +0.068 ns   +0.080 / +0.053 ns
+Flat insertion, slow, at most           3.757 ns             3.750 ns
+Flat skew, slow, at most                0.327 ns             0.355 ns
+Crossing registers, slow / fast         0.313 / 0.149 ns     0.291 / 0.235 ns
+Partition clock pins apart              0.100 ns             0.060 ns
+Hold buffers, partition / top / block   1.52 / 2.77 / 1.66%  1.41 / 2.62 / 1.54%
+Spare flops hooked up, partition / top  17 of 24, 7 of 16    23 of 23, 14 of 14
+======================================  ===================  ===================
 
 - Flat timing (``flat-timing``): functional setup +0.171 ns at the slow
   corner into ``u_beam0/g_lane[0].u_lane/product_ir[23]``, functional hold
