@@ -63,7 +63,9 @@ module bp_control (
     // the rest of it, since the clk_half counter below runs on. At the first
     // edge out of reset we pick up the read count that the clk_half sample
     // count gives, so that only the gates whose samples met the reset lose
-    // their sums.
+    // their sums. rst_half_n is judged only at a clk_half edge (half_phase
+    // high), as the clk_half part below judges it, because a rst_half_n that
+    // is low only on a middle edge resets nothing.
     logic        main_reset_seen;
     logic [14:0] resume_count;
     logic [14:0] resume_last;
@@ -75,7 +77,7 @@ module bp_control (
 
     assign resume_count = (start_half ? 15'd0 : {1'b0, sample_count} + 15'd1) + {14'd0, half_phase};
     assign resume_last = {1'b0, gates_main - 7'd1, 7'h7f};
-    assign resume = rst_half_n && (start_half || active) && resume_count <= resume_last;
+    assign resume = (rst_half_n || !half_phase) && (start_half || active) && resume_count <= resume_last;
 
     always_ff @(posedge clk_main) begin
         if (!rst_main_n) begin

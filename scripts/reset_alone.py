@@ -134,9 +134,13 @@ def build(name, flip=()):
 
     Names are KIND_ACCESS_ALIGN: the reset, the access in the first cycle
     after it, and whether the reset's first and last low samples fall on
-    clk_half edges or on the main edges between them.
+    clk_half edges or on the main edges between them. A fourth part, blip,
+    adds rst_half_n low alone at the middle edge right after a lone
+    rst_main_n, which must reset nothing.
     """
-    kind, access, align = name.split("_")
+    kind, access, align, *blip = name.split("_")
+    if blip and (blip != ["blip"] or kind != "main" or align != "edge"):
+        raise SystemExit(f"{name}: a blip follows only a rst_main_n that ends on a clk_half edge")
     run = Run(name, sum(map(ord, name)), flip)
     run.setup()
     poison_weight = run.rng.getrandbits(48)
@@ -151,7 +155,7 @@ def build(name, flip=()):
         mode = "hold" if access == "start" else "continue"
 
     def arm():
-        run.step("cut", KIND[kind], ALIGN[align], MODE[mode], TRIGGER_WORD, RESET_CYCLES)
+        run.step("cut", KIND[kind], ALIGN[align], MODE[mode], TRIGGER_WORD, RESET_CYCLES, int(bool(blip)))
         # Every port ignores writes while rst_half_n is low, and the weight port while rst_main_n is
         run.step("during", TARGET["weight"], POISON_WEIGHT, data=poison_weight)
         run.effect("weight", POISON_WEIGHT, poison_weight, "during_weight", taken=False)
@@ -180,7 +184,7 @@ def build(name, flip=()):
 
 RUNS = [f"{kind}_{access}_{align}"
         for kind, accesses in (("half", ("start", "weight", "correction")), ("main", ("start", "weight")))
-        for access in accesses for align in ("edge", "middle")]
+        for access in accesses for align in ("edge", "middle")] + ["main_weight_edge_blip"]
 
 
 def prepare(name, folder):

@@ -22,8 +22,11 @@ FAULTS = {
                     r"\.half_phase\s+\(half_phase\),\n\s+\.read\s+\(weight_read\))",
                     r"\1rst_main_n || rst_half_n\2"),
     "resume": ("bp_control.sv",
-               r"(assign resume = )rst_half_n && ",
+               r"(assign resume = )\(rst_half_n \|\| !half_phase\) && ",
                r"\g<1>1'b0 && "),
+    "resume_middle": ("bp_control.sv",
+                      r"(assign resume = )\(rst_half_n \|\| !half_phase\) && ",
+                      r"\g<1>rst_half_n && "),
 }
 
 fault, source, target = sys.argv[1:4]

@@ -333,6 +333,7 @@ module reset_alone_tb;
     int          cut_mode;
     int          cut_trigger;
     int          cut_length;
+    bit          cut_blip;
     int          during_count = 0;
     int          during_target [4];
     int          during_address [4];
@@ -356,7 +357,8 @@ module reset_alone_tb;
             rst_half_n = value;
     endtask
 
-    task automatic run_cut(input int kind, input int align, input int mode, input int trigger, input int length);
+    task automatic run_cut(input int kind, input int align, input int mode, input int trigger, input int length,
+                           input bit blip);
         string reset_name;
         int    first_low;
         int    last_low;
@@ -431,6 +433,17 @@ module reset_alone_tb;
             drive_write(after_target, after_address, after_data);
         wait_after(last_low);
         drive_reset(kind, 1'b1);
+
+        // rst_half_n low alone at the next main edge, which the clk_half
+        // domain never samples, so it must reset nothing
+        if (blip) begin
+            if (is_half_edge(last_low + 1))
+                fail("the rst_half_n blip would fall on a clk_half edge");
+            rst_half_n = 1'b0;
+            wait_after(last_low + 1);
+            rst_half_n = 1'b1;
+            $display("rst_half_n low at main edge %0d (%s) only", last_low + 1, edge_kind(last_low + 1));
+        end
         wait_after(cut_resume_edge + 2);
         if (after_write)
             clear_write();
@@ -460,7 +473,7 @@ module reset_alone_tb;
             cut_resume_edge = 0;
             pulse_end_edge = 0;
             fork
-                run_cut(cut_kind, cut_align, cut_mode, cut_trigger, cut_length);
+                run_cut(cut_kind, cut_align, cut_mode, cut_trigger, cut_length, cut_blip);
             join_none
         end
 
@@ -547,6 +560,7 @@ module reset_alone_tb;
                 cut_mode = op_argument[step][2];
                 cut_trigger = op_argument[step][3];
                 cut_length = op_argument[step][4];
+                cut_blip = op_argument[step][5] != 0;
                 during_count = 0;
                 after_write = 1'b0;
             end else if (name == "during" && during_count < 4) begin
