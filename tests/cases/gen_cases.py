@@ -234,12 +234,13 @@ def reset_traffic():
         case.dwell(2, 1)
         case.drain()
 
-    # rst_main_n alone at the partitions for two main cycles, 32 beats into
-    # gate 1 of a dwell's last pulse. Only gate 1 meets it, and the weight
-    # reads must pick up again for gate 2.
+    # rst_main_n alone at the partitions, 32 beats into gate 1 of each pulse
+    # of a dwell. Three main cycles end on a middle edge and two on a clk_half
+    # edge, so the weight reads pick up again at both kinds of edge. Only
+    # gate 1 meets the resets, and gate 2 must be exact.
     case.gates_and_set(3, 2)
     start = len(case.model.outputs)
-    case.pulse(True, False, 3)
+    case.pulse(True, False, 3, part_reset={96: 3})
     case.pulse(False, True, 3, part_reset={96: 2})
     case.drain()
     case.any_value.update(range(start + 24, start + 48))
