@@ -29,6 +29,7 @@ WEIGHT_READS = ["u_control.running", "u_control.phase", "u_control.read_count", 
                     "even_re", "even_im", "odd_re", "odd_im")]
 SEQUENCER_PROBES = {name: f"u_control.{name}" for name in (
     "running", "phase", "read_count", "active", "sample_count", "pulse_gates", "gates_main", "start_half",
+    "main_reset_seen",
     "steer_valid", "steer_odd", "steer_first", "strobe", "capture")}
 WEIGHT_READ_PROBES = SEQUENCER_PROBES | {name: f"g_lane[0].u_lane.{name}" for name in (
     "even_re", "even_im", "odd_re", "odd_im", "term_re", "term_im")}
@@ -52,9 +53,10 @@ PROOFS = {
             ("bp_control.sv", "read_count <= ", "read_count_stored <= ", 4),
         ],
         "differ": ["read_count", "read_count_stored"],
-        "probes": {"read_count": "read_count", "read_count_stored": "read_count_stored", "running": "running"},
+        "probes": {"read_count": "read_count", "read_count_stored": "read_count_stored", "running": "running",
+                   "main_reset_seen": "main_reset_seen", "active": "active", "start_half": "start_half"},
         "environment": ["dbf_clocks"],
-        "depth": 3,
+        "depth": 20,
     },
     "pulse_end_reset": {
         "mutants": ["beam_part 16"],
@@ -116,7 +118,7 @@ PROOFS = {
         "depth": 20,
     },
     "running_condition": {
-        "mutants": ["beam_part 97"],
+        "mutants": ["beam_part 98"],
         "scope": "beam_part",
         "bench": "weight_reads",
         "cut": ["bp_correct", "bp_covariance"],
@@ -127,14 +129,13 @@ PROOFS = {
         "environment": ["dbf_clocks"],
         "depth": 20,
     },
-    "resume_stuck": {
-        "mutants": ["beam_part 100"],
+    "resume_half_reset": {
+        "mutants": ["beam_part 93"],
         "scope": "beam_part",
         "bench": "weight_reads",
         "cut": ["bp_correct", "bp_covariance"],
-        "edits": [("bp_control.sv",
-                   "    assign resume = rst_half_n && (start_half || active) && resume_count <= resume_last;\n",
-                   "    assign resume = 1'b1;\n", 1)],
+        "edits": [("bp_control.sv", "    assign resume = (rst_half_n || !half_phase) && ",
+                   "    assign resume = (rst_half_n || 1'b1) && ", 1)],
         "differ": WEIGHT_READS,
         "probes": WEIGHT_READ_PROBES,
         "environment": ["dbf_clocks"],

@@ -11,6 +11,7 @@ module proof (
 );
     `include "partition_clocks.vh"
     `include "copies.vh"
+    `include "reset_idle.vh"
 
     assign clk_main = main_clock;
     assign clk_half = half_clock;

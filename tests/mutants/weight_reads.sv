@@ -9,6 +9,7 @@ module proof (
     `include "partition_clocks.vh"
     `include "copies.vh"
     `include "partition_bus.vh"
+    `include "reset_idle.vh"
 
     store_model #(
         .ADDRESS_BITS (9)
