@@ -383,3 +383,8 @@ ports, and by run 19's first sign-off. Each is fixed in run 19.
      - high
      - far registers of one leaf share a buffer, up to eight within 100 um of each other, and the stage stops if the net above would drive more than eight (``flow/cts.py``)
      - sign-off's electrical check on run 19; the tree stage's own stop
+   * - R2-30
+     - The read resume of R2-26 required ``rst_half_n`` high at the first main edge out of a lone ``rst_main_n``, so a ``rst_half_n`` low on that middle edge alone, which the clk_half domain never samples, stopped the reads for the rest of the pulse and every later gate got the lanes' last sums
+     - high
+     - the resume judges ``rst_half_n`` only at a clk_half edge (``rtl/bp_control.sv``), where the clk_half domain takes it
+     - ``make reset-alone`` run ``main_weight_edge_blip`` and damaged copy ``resume_middle``; bench run ``reset_traffic`` (a cut ending on a middle edge) and mutant proof ``resume_half_reset`` at the partition

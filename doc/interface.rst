@@ -411,7 +411,9 @@ disabled while ``rst_half_n`` is low. ``bcast_*``, ``cfg_*`` and ``rec_req``
 are ignored in any cycle in which ``rst_half_n`` is low. A transfer on these
 ports is taken or ignored as a whole, by both resets' values at the clk_half
 edge that ends its half cycle, so a reset that ends on the middle main edge
-lets the transfer of that half cycle in. While ``rst_main_n`` alone is low the
+lets the transfer of that half cycle in. ``rst_half_n`` acts only at the
+clk_half edges that sample it, so a ``rst_half_n`` that is low on a middle
+edge alone resets nothing. While ``rst_main_n`` alone is low the
 weight port ignores writes, and a pulse that it cuts still sends every gate's
 record, with undefined sums for the gates that met the reset. These are the
 gates with a sample whose half cycle on the broadcast bus begins from four

@@ -575,6 +575,12 @@ a lone ``rst_main_n``    clk_half counter ran on, so every later gate got      a
 ``dbf_deframer`` ends a  A dropped pulse framed by the gate count register     bench run
 dropped pulse at its     swallowed the packets and dwells behind it (design    ``dwell_limits``, which
 end beat                 review R2-27). No new register                        failed before (run 19)
+``bp_control`` judges    The resume above required ``rst_half_n`` high even    ``make reset-alone`` run
+``rst_half_n`` for the   on a middle edge, so a ``rst_half_n`` low there       ``main_weight_edge_blip``,
+resume only at a         alone stopped the reads for the rest of the pulse     which failed before;
+clk_half edge            (design review R2-30). No new register                bench run
+                                                                               ``reset_traffic`` at the
+                                                                               partition (run 20)
 =======================  ====================================================  ==========================
 
 Spare cells

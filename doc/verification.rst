@@ -38,9 +38,10 @@ Run                    What it covers
                        edge out of reset
 ``reset_traffic``      reset inside a pulse of an open dwell, a dropped pulse, a new dwell;
                        resets shortly after a middle pulse's last sample; ``rst_main_n``
-                       alone at the partitions for two main cycles in the middle of
-                       gate 1 of a three-gate pulse, gate 1 without defined sums and
-                       gates 0 and 2 exact (partition sign-off only)
+                       alone at the partitions in the middle of gate 1 of both pulses of
+                       a three-gate dwell, for three main cycles (ending on a middle
+                       edge) and for two (ending on a clk_half edge), gate 1 without
+                       defined sums and gates 0 and 2 exact (partition sign-off only)
 ``phase_align``        bus aligned to ``in_phase`` only, resets of 8 to 11 cycles,
                        ``in_phase`` low while the gates are forced on
 ``dwell_boundary``     a dwell's last pulse followed at once by the next dwell's first
@@ -112,6 +113,10 @@ made twice. In the ``edge`` form the last low sample is on a clk_half edge,
 as the top releases ``rst_main_n`` (S+9). In the ``middle`` form it is on the
 main edge in the middle of a half cycle, as the top releases ``rst_half_n``
 (S+10), so the access is driven while the reset is still low.
+``main_weight_edge_blip`` is ``main_weight_edge`` with ``rst_half_n`` also
+low at the single main edge after ``rst_main_n``'s last low sample. That is a
+middle edge, which the clk_half domain never samples, so it must reset
+nothing, and the run expects exactly what ``main_weight_edge`` expects.
 
 ==================  ===========================================================
 Reset               Expected at the pins
@@ -138,38 +143,44 @@ those gates, and checks only their framing. Every other gate of the cut pulse
 is checked word for word. In the ``weight`` runs the reset meets gate 1 only,
 and in the ``start`` runs it is held past the pulse's end, so gates 1 and 2
 meet it. We expect every gate's record to come, because the merge reads the
-partitions in step. ``make reset-alone-bad`` makes four damaged copies of the RTL at
+partitions in step. ``make reset-alone-bad`` makes five damaged copies of the RTL at
 run time and each must fail a run that passes on the RTL, on its own check
 (record buffer and covariance not reset by ``rst_half_n`` alone, weight
 writes taken while ``rst_half_n`` is low, weight port not reset by
-``rst_main_n`` alone, weight reads not resumed after ``rst_main_n`` alone).
+``rst_main_n`` alone, weight reads not resumed after ``rst_main_n`` alone,
+weight reads not resumed when ``rst_half_n`` is low on the middle edge
+after it).
 
-Results, Icarus 13, about 4 s for all ten runs, on the RTL before the change
-of design review item S5 (commit ``7ae62ff``), on the RTL before the read
-counter resumed after a lone ``rst_main_n`` (commit ``72f0d68``), and on the
-current RTL.
+Results, Icarus 13, about 4 s for all eleven runs, on the RTL before the
+change of design review item S5 (commit ``7ae62ff``), on the RTL before the
+read counter resumed after a lone ``rst_main_n`` (commit ``72f0d68``), on
+release 2.1's RTL (commit ``a6c4023``) and on the current RTL.
 
-============================  =====================  ===========  ===========  =======
-Run                           First-cycle access     Before S5    ``72f0d68``  Now
-============================  =====================  ===========  ===========  =======
-``half_start_edge``           start of B             pass         pass         pass
-``half_start_middle``         start of B             FAIL         pass         pass
-``half_weight_edge``          weight write           pass         pass         pass
-``half_weight_middle``        weight write           FAIL         pass         pass
-``half_correction_edge``      correction write       pass         pass         pass
-``half_correction_middle``    correction write       pass         pass         pass
-``main_start_edge``           start of B             pass         pass         pass
-``main_start_middle``         start of B             FAIL         pass         pass
-``main_weight_edge``          weight write           pass         FAIL         pass
-``main_weight_middle``        weight write           FAIL         FAIL         pass
-============================  =====================  ===========  ===========  =======
+============================  ==================  =========  ===========  ===========  =====
+Run                           First-cycle access  Before S5  ``72f0d68``  ``a6c4023``  Now
+============================  ==================  =========  ===========  ===========  =====
+``half_start_edge``           start of B          pass       pass         pass         pass
+``half_start_middle``         start of B          FAIL       pass         pass         pass
+``half_weight_edge``          weight write        pass       pass         pass         pass
+``half_weight_middle``        weight write        FAIL       pass         pass         pass
+``half_correction_edge``      correction write    pass       pass         pass         pass
+``half_correction_middle``    correction write    pass       pass         pass         pass
+``main_start_edge``           start of B          pass       pass         pass         pass
+``main_start_middle``         start of B          FAIL       pass         pass         pass
+``main_weight_edge``          weight write        FAIL       FAIL         pass         pass
+``main_weight_middle``        weight write        FAIL       FAIL         pass         pass
+``main_weight_edge_blip``     weight write        FAIL       FAIL         FAIL         pass
+============================  ==================  =========  ===========  ===========  =====
 
 At ``72f0d68`` both ``main_weight`` runs miss all six words of gate 2, whose
 samples start about 200 main edges after the reset has ended (in
 ``main_weight_edge`` word 0 is ``00033a850008b3e9`` against
 ``00026c6800047527``). The clk_main read counter stopped at the reset and
 only the next pulse's start set it going again, so the lanes kept their last
-sums for every later gate.
+sums for every later gate. At ``a6c4023`` ``main_weight_edge_blip`` misses
+the same six words (word 0 is ``0009c749002ba1ee`` against
+``00026979000617e2``), because the resume at the first main edge out of
+``rst_main_n`` required ``rst_half_n`` high even on a middle edge.
 
 Before the change, in ``half_start_middle`` the clk_half sequencer takes the start of B at main
 edge 1408 while the clk_main sequencer saw ``rst_half_n`` low at 1407, so the
@@ -185,7 +196,12 @@ is taken.
 Known weaknesses of these runs:
 
 - One reset length (12 main cycles, or to the end of the pulse for
-  ``main_start``), one cut position, ``LANES = 1``, RTL only.
+  ``main_start``), one cut position, ``LANES = 1``, RTL only. A sweep of the
+  lone ``rst_main_n`` over every sample of dwell A's last pulse (and its
+  start), one to four main cycles long, in the ``main_weight_middle`` form
+  and in the ``main_weight_edge_blip`` form, passed all 3080 runs on the
+  current RTL. It ran on a copy of the bench outside the tree (cut at a
+  sample index, without the writes inside the reset) and is not kept.
 - The cut position is 24 samples into gate 1, so no run puts a gate
   boundary near either end of the window of gates that met ``rst_main_n``.
 - A transfer in the half cycle in which a reset is asserted on its middle
@@ -195,15 +211,12 @@ Known weaknesses of these runs:
 Results
 -------
 
-Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 8`` on
-24 December 2026, on the working tree of the commit that added the partition
-reset to ``reset_traffic`` (the RTL of run 19). All 12 runs pass at both
-levels. The new register that picks up the weight reads after a lone
-``rst_main_n`` moved the partition's draw by one, so the partition's
-survivors 15, 17, 22 and 104 of earlier draws are now 16, 18, 23 and 105.
-Without the partition reset in ``reset_traffic`` the partition caught 25 of
-30, and its survivor 13 (that register stuck at 0) is the fault the reset
-finds.
+Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 6`` on
+24 December 2026, on the RTL and bench of run 20 (commit ``0738e5a``). All
+12 runs pass at both levels. Without the three-cycle partition reset in
+``reset_traffic`` the partition caught 16 of 20 control mutants, and its
+survivor 111 (``rst_half_n`` stuck at 0 in the read resume, so that the reads
+resume only at middle edges) is the fault that this reset finds.
 
 ==============  ==============  ==============  ==================  ================  ===========
 Level           Lines           Branches        Mutants, all        Mutants, control  Survivors
@@ -229,10 +242,11 @@ Mutant                 Change                               Proof (``mutants-pro
                                                                                           takes reset first
 ``beam_part`` 23       ``u_control.running`` stuck at 1     ``running_stuck``             the extra weight reads and sums after a
                                                                                           pulse are overwritten before any capture
-``beam_part`` 97       ``running`` never cleared by the     ``running_condition``         as 23, from the first pulse after reset
+``beam_part`` 98       ``running`` never cleared by the     ``running_condition``         as 23, from the first pulse after reset
                        read end
-``beam_part`` 100      reads resumed at every edge out of   ``resume_stuck``              as 23, from the first edge out of reset
-                       ``rst_main_n``                                                     until the next pulse's start
+``beam_part`` 93       ``rst_half_n`` dropped from the      ``resume_half_reset``         with the top's resets the clk_half
+                       read resume                                                        sequencer is idle at the first edge out
+                                                                                          of reset, so neither copy resumes
 ``beam_part`` 18       clock of the gate of record word 4   ``record_word_clock``         the word loads half a cycle early, while
                        inverted                                                           no record is waiting
 ``beam_part`` 105      record word 0 loaded on every        ``record_word_every_pulse``   the extra loads come while no record is
@@ -258,7 +272,11 @@ while, the bench states when it must agree again, and that statement is
 proved with the rest. Both copies start from zeros, as sign-off's own proofs
 do. The partition-level benches take their clocks and resets from the top's
 sequencer (``dbf_clocks``), so every reset lasts at least eight main cycles,
-as in the Reset section of the specification.
+as in the Reset section of the specification. The weight read benches also
+assert that the clk_half sequencer is idle at the first main edge out of
+``rst_main_n`` (``tests/mutants/reset_idle.vh``). That holds with the top's
+sequencer, and the induction needs it stated, because it may start from a
+state in which ``rst_main_n`` has been low for one cycle only.
 
 Memories and multipliers are cut out of both copies. Because the copies write
 a memory alike (which the bench also checks), a read of one address by both at
@@ -294,7 +312,9 @@ gives for the inputs:
 ``make mutants-prove-bad`` shows that the proofs can fail. It replaces the
 sequencer's resets with a free one that can cover a single clk_half edge. The
 ``pulse_end`` mutant then differs after a pulse, and a 300-step search finds
-the difference at step 265 in about 30 seconds. With the merge allowed 80
+the difference at step 265 in about 30 seconds, and the ``read_count`` bench
+finds the clk_half sequencer running at the first edge out of such a reset.
+With the merge allowed 80
 half cycles, ``record_word_every_pulse`` is no longer proved. Each bench was
 also run once against a mutant that the bench kills (record word 0 loaded on
 beam 1, lane accumulators restarted at stream 1, correction write halves
