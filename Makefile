@@ -6,7 +6,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=$(1
 OPENROAD_PYTHON := PYTHONPATH=flow openroad -python -exit
 
 .DEFAULT_GOAL := all
-.PHONY: all ci-flow check-floorplan check-floorplan-bad check-spares-bad views-beam_part \
+.PHONY: all ci-flow check-floorplan check-floorplan-bad check-spares-bad outline-bad views-beam_part \
     $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) $(addprefix check-floorplan-,$(LEVELS))
 
 all: final-beam_part final-lambro_dbf
@@ -57,5 +57,21 @@ check-spares-bad: place-beam_part
 	        echo "check_floorplan.py missed: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan.py failed on the damaged spares, as it must"
+
+# The floorplan must stop on an outline one row too short for the
+# partition's regions, one that is not a whole number of rows, and one of
+# another width
+OUTLINE_BAD := build/outline_bad
+outline-bad: synth-beam_part
+	@for case in "short:963.36 1878.66:the floorplan needs" "rows:963.36 1870:not a whole number of rows" \
+	    "wide:970 1893.78:um wide, the floorplan needs"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; size=$${rest%%:*}; fault=$${rest#*:}; \
+	    mkdir -p $(OUTLINE_BAD)/$$name/beam_part; cp build/beam_part/1_synth.v build/beam_part/1_synth.sha $(OUTLINE_BAD)/$$name/beam_part/; \
+	    ! $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=beam_part BUILD=$(OUTLINE_BAD)/$$name \
+	        DIE_SIZE="$$size" floorplan > $(OUTLINE_BAD)/$$name.log 2>&1 || { echo "the floorplan took outline $$size"; exit 1; }; \
+	    grep -q "$$fault" $(OUTLINE_BAD)/$$name.log || { cat $(OUTLINE_BAD)/$$name.log; \
+	        echo "the floorplan failed on outline $$size, but not with: $$fault"; exit 1; }; \
+	done
+	@echo "the floorplan stopped on every wrong outline, as it must"
 
 include $(wildcard mk/*.mk)

@@ -538,7 +538,11 @@ RTL freeze and outline
 The RTL is frozen with the outline below, which the routed runs were built
 on (the partition to GDS in run 04). After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, and the record of
-the run that shows it.
+the run that shows it. The floorplan stage takes the outline as a setting
+(``DIE_SIZE``) and stops if the macro column, its channels and the south
+region no longer fit it. A netlist whose area alone would need a taller
+core only raises the utilization, which the final check judges (54 to
+58%).
 
 ==============================  ======================================================
 Item                            Frozen value

@@ -7,7 +7,9 @@ export CLOCK_PERIOD_PS = 8695.6
 export SYNTH_KEEP_HIERARCHY = bp_correct bp_covariance
 export SYNTH_BLACKBOXES =
 
-# Floorplan, sized from the synthesized area with scan
+# Floorplan. The outline is the one frozen with the RTL (plan, RTL freeze
+# and outline), which the synthesized area with scan sized at 56%.
+export DIE_SIZE = 963.36 1893.78
 export CORE_UTILIZATION = 0.56
 export AREA_ALLOWANCE = 1.15
 export SIDE_STRIP = 150

@@ -1,4 +1,4 @@
-# Floorplan of one level, sized from the synthesized area with scan
+# Floorplan of one level in its frozen outline, laid out from the synthesized area with scan
 import json
 import math
 import os
@@ -30,6 +30,27 @@ def down(value, grid):
 def cell_area(instances):
     return sum(to_um(inst.getMaster().getWidth()) * to_um(inst.getMaster().getHeight())
                for inst in instances if not inst.getMaster().isBlock())
+
+
+def frozen_core(core_x, core_y, core_width, needed_height):
+    """Core height of the frozen outline (DIE_SIZE), which must hold the rows the level needs.
+
+    The outline was frozen with the RTL, so a later netlist only has to fit
+    it. Its area need not: a few more cells raise the utilization, which the
+    final check judges, instead of moving every pin of the level and the
+    top's floorplan with it.
+    """
+    width, height = (float(value) for value in setting("DIE_SIZE").split())
+    needed_width = round(up(core_x * 2 + core_width, SITE_WIDTH), 3)
+    if abs(needed_width - width) > 0.001:
+        raise RuntimeError(f"the frozen outline is {width} um wide, the floorplan needs {needed_width}")
+    core_height = round(height - 2 * core_y, 3)
+    if abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6:
+        raise RuntimeError(f"the frozen outline leaves {core_height} um of core, not a whole number of rows")
+    if needed_height > core_height + 0.001:
+        raise RuntimeError(f"the floorplan needs {needed_height:.2f} um of core height, "
+                           f"the frozen outline gives {core_height}")
+    return core_height
 
 
 def place_fixed(inst, x, y, orient="R0"):
@@ -165,10 +186,11 @@ def partition_floorplan(report):
     height_by_area = (report["cell_area_um2"] * report["allowance"] / report["target_utilization"] + blocked) \
         / core_width
     height_by_regions = column_height + max(south_depth, setting("SOUTH_MINIMUM", kind=float))
-    core_height = up(max(height_by_area, height_by_regions), ROW_HEIGHT)
 
+    # The regions must fit the outline; the area sets only the utilization
     core_x = up(margin, SITE_WIDTH)
     core_y = up(margin, ROW_HEIGHT)
+    core_height = frozen_core(core_x, core_y, core_width, up(height_by_regions, ROW_HEIGHT))
     die = (0.0, 0.0, round(up(core_x * 2 + core_width, SITE_WIDTH), 3), round(core_y * 2 + core_height, 3))
     tcl(f"initialize_floorplan -site CoreSite -die_area {{{' '.join(f'{v:.3f}' for v in die)}}} "
         f"-core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}}}")
@@ -248,9 +270,9 @@ def top_floorplan(report):
     blocked_width = core_width
     strip_by_area = report["cell_area_um2"] * report["allowance"] / report["target_utilization"] / core_width
     strip = up(max(strip_by_area, setting("STRIP_MINIMUM", kind=float)), ROW_HEIGHT)
-    core_height = up(strip + halo + height, ROW_HEIGHT)
     core_x = up(margin, SITE_WIDTH)
     core_y = up(margin, ROW_HEIGHT)
+    core_height = frozen_core(core_x, core_y, core_width, up(strip + halo + height, ROW_HEIGHT))
     die = (0.0, 0.0, round(up(core_x * 2 + core_width, SITE_WIDTH), 3), round(core_y * 2 + core_height, 3))
     tcl(f"initialize_floorplan -site CoreSite -die_area {{{' '.join(f'{v:.3f}' for v in die)}}} "
         f"-core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}}}")

@@ -8,7 +8,9 @@ export CLOCK_PERIOD_PS = 8695.6
 export SYNTH_KEEP_HIERARCHY = dbf_broadcast
 export SYNTH_BLACKBOXES = beam_part
 
-# Floorplan, partitions along the north edge and our logic in a south strip
+# Floorplan, partitions along the north edge and our logic in a south
+# strip, in the outline frozen with the RTL
+export DIE_SIZE = 3948.96 2131.92
 export CORE_UTILIZATION = 0.56
 export AREA_ALLOWANCE = 1.15
 export PARTITION_SPACING = 25

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-model ci-function ci-mutants ci-early fourstate fourstate-bad cut-top cut-top-bad
 
-ci: cut-top cut-top-bad spare-reach spare-reach-bad ci-model ci-function ci-mutants fourstate fourstate-bad input-latency input-latency-bad input-latency-disagree reset-alone reset-alone-bad antenna-strict-bad ci-flow ci-early check-floorplan check-floorplan-bad check-spares-bad
+ci: cut-top cut-top-bad spare-reach spare-reach-bad ci-model ci-function ci-mutants fourstate fourstate-bad input-latency input-latency-bad input-latency-disagree reset-alone reset-alone-bad antenna-strict-bad ci-flow ci-early check-floorplan check-floorplan-bad check-spares-bad outline-bad
 
 ci-model:
 	python3 tests/test_model.py
