@@ -388,3 +388,8 @@ ports, and by run 19's first sign-off. Each is fixed in run 19.
      - high
      - the resume judges ``rst_half_n`` only at a clk_half edge (``rtl/bp_control.sv``), where the clk_half domain takes it
      - ``make reset-alone`` run ``main_weight_edge_blip`` and damaged copy ``resume_middle``; bench run ``reset_traffic`` (a cut ending on a middle edge) and mutant proof ``resume_half_reset`` at the partition
+   * - R2-31
+     - The floorplan stage sized the partition's core from the synthesized area, so run 20's first netlist, 0.4% larger after the R2-30 change, grew the frozen outline by one row (1,897.56 um) and failed sign-off's ``die_area_um2`` goal at both levels
+     - high
+     - the stage takes the frozen outline as a setting (``DIE_SIZE``) and stops if the macro column, channels and regions no longer fit it; extra area only raises the utilization (``flow/floorplan.py``)
+     - ``make outline-bad`` (short, off-grid and wide outlines); sign-off's goals at both levels on run 20
