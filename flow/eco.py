@@ -428,6 +428,16 @@ def repair_round(reports, label, mode, spef, limits=None, guarded=()):
         tcl(f"repair_antennas {DIODE} -iterations 1 -ratio_margin 30 -allow_congestion")
         detailed_route(reports, label)
         antennas = antenna_nets(f"{reports}/{label}_antenna.rpt")
+    # Filler placement works on the placer's own copy of the rows, which the
+    # diode moves made in the database since its last run leave stale; in
+    # run 20's partition it filled three old gaps under shifted cells. A
+    # placement pass with every cell held makes it read them again.
+    held = [inst for inst in block().getInsts() if inst.getPlacementStatus() == "PLACED"]
+    for inst in held:
+        inst.setPlacementStatus("LOCKED")
+    tcl("detailed_placement")
+    for inst in held:
+        inst.setPlacementStatus("PLACED")
     tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
     tcl("global_connect")
     with open(f"{reports}/{label}_drc.rpt") as handle:
