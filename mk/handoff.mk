@@ -9,7 +9,7 @@ HANDOFF_COMMIT ?= $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- ||
 
 HANDOFF_VIEWS := python3 scripts/handoff/views.py
 HANDOFF_TOP_BUILD ?= build/lambro_dbf
-HANDOFF_RELEASE ?= release 2.1
+HANDOFF_RELEASE ?= release 2.2
 HANDOFF_PAIR = --part-build build/beam_part --top-build $(HANDOFF_TOP_BUILD) --part-run $(PART_RUN) --top-run $(TOP_RUN)
 HANDOFF_OPENROAD := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_SESSIONS := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow typ fast,$(level).$(mode).$(corner))))

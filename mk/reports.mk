@@ -1,6 +1,6 @@
 # Hand-off reports of a signed-off pair: crossing-register skew and hold-buffer area
 
-REPORT_RUN ?= 19
+REPORT_RUN ?= 20
 REPORT_COMMIT ?= $(shell git rev-parse --short HEAD)
 REPORT_DIR ?= runs/reports/$(REPORT_RUN)
 REPORT_WORK ?= build/reports
