@@ -393,3 +393,8 @@ ports, and by run 19's first sign-off. Each is fixed in run 19.
      - high
      - the stage takes the frozen outline as a setting (``DIE_SIZE``) and stops if the macro column, channels and regions no longer fit it; extra area only raises the utilization (``flow/floorplan.py``)
      - ``make outline-bad`` (short, off-grid and wide outlines); sign-off's goals at both levels on run 20
+   * - R2-32
+     - The repair stage placed fillers from the placer's own copy of the rows, which the diode moves made in the database since its last pass left stale, so run 20's second partition build put three fillers over shifted cells and stopped on the stage's placement check (DPL-0033)
+     - medium
+     - a placement pass with every cell held before filler placement (``flow/eco.py``); the route stage checks its placement before its fillers
+     - the repair stage's own ``check_placement`` at both levels on run 20; the stale case was reproduced once outside the tree on that round's database
