@@ -12,7 +12,7 @@ design and budgets in *Lambro-DBF plan*. This note gives what the chip
 needs on top of those.
 
 Figures are those of release 2.1, run 19, whose record gives the reports
-they come from. Release 2.1 fixes two faults of release 2.0's logic and
+they come from, except in section `Release 2.2`_, which gives run 20's. Release 2.1 fixes two faults of release 2.0's logic and
 gives every spare flop a clock point, and section `Release 2.1`_ gives
 what it changes for the chip against release 2.0. Release 2.0 was a respin
 of the base layers (section `Release 2.0`_), and release 1.2 was release
@@ -473,6 +473,36 @@ Partition clock pins apart      0.050 ns             0.100 ns
 Static IR drop, top             0.107%               0.107%
 Power, workload, typical        90.54 mW             90.22 mW
 ==============================  ===================  ====================
+
+Release 2.2
+-----------
+
+Release 2.2 keeps the outline, every pin of the top and its order, and the
+partition's outline and pins (``make handoff``, check ``pins``). One
+partition gate changes: the weight read resume after a lone
+``rst_main_n`` judges ``rst_half_n`` only at clk_half edges (*Lambro-DBF
+interface*, Partition ports). At the top both partition resets come from
+one sequencer, so the chip sees no change in behaviour. Both levels were
+rebuilt, so every view, netlist, parasitics file and GDS is new. Run 20's
+figures that differ from the tables above:
+
+======================================  ===================  ===================
+Figure                                  Release 2.1 (r19)    Release 2.2 (r20)
+======================================  ===================  ===================
+Top setup, func, slow / hold, fast      +1.127 / +0.081 ns   +0.984 / +0.084 ns
+Flat setup, func, slow                  +0.171 ns            +0.282 ns
+Flat hold, fast, func / shift           +0.080 / +0.053 ns   +0.042 / +0.042 ns
+Flat insertion, slow, at most           3.750 ns             3.896 ns
+Crossing registers, slow / fast         0.291 / 0.235 ns     0.260 / 0.180 ns
+Partition clock pins apart              0.060 ns             0.113 ns
+Pin edge, slow / typ / fast             0.1278 / 0.0874 /    0.1270 / 0.0869 /
+                                        0.0643 ns            0.0640 ns
+Static IR drop, partition / top         0.083 / 0.111%       0.068 / 0.103%
+Power, workload, typical                91.01 mW             91.89 mW
+======================================  ===================  ===================
+
+The clock means, the partition's latency files and its Liberty clock paths
+above are run 19's; run 20's are in its build and were not copied here.
 
 Release 2.1
 -----------

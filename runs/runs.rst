@@ -299,3 +299,13 @@ standard-cell area in um2.
      - 0
      - pass
      - 564,300 (partition), 269,034 (top)
+   * - `20 <20-release-2.2.rst>`_
+     - ``f49c3ca``
+     - both
+     - release 2.2: the partition's read resume judges ``rst_half_n`` only at clk_half edges (R2-30); ``make signoff`` of a clean clone, its first call failed the outline goal at both levels (R2-31, fixed), its second stopped in the partition's repair stage on fillers over moved cells (R2-32, fixed), its third SIGNOFF PASS for ``beam_part`` (29 checks) and ``lambro_dbf`` (30) with every own check passing; ``make release`` SIGNOFF PASS at both levels and ``make handoff`` passed at ``47f3370``
+     - +0.202 partition, +0.984 top in sign-off; +0.282 flat
+     - 0
+     - +0.042 partition, +0.084 top in sign-off, fast; +0.042 func and shift flat
+     - 0
+     - pass
+     - 566,441 (partition), 268,796 (top)

@@ -11,20 +11,20 @@ lag-1 product of H) over a dwell to the moment processor. The top level
 generation, and four copies of one hardened partition `beam_part`, each with
 four SRAM macros.
 
-![Release 2.1's top with its four partitions and 16 spare-cell groups (red, with their 225 um reach in blue), from run 19's final GDS (scripts/spare_map.py)](runs/img/lambro_dbf_19_spares.png)
+![Release 2.2's top with its four partitions and 16 spare-cell groups (red, with their 225 um reach in blue), from run 20's final GDS (scripts/spare_map.py)](runs/img/lambro_dbf_20_spares.png)
 
-**Status.** Release 2.1 is the signed-off release. It is release 2.0's
-layout flow with two RTL faults fixed at their cause (a lone `rst_main_n`
-at a partition's pins, and the framing of a dropped pulse), spare flops
-that a metal-only change can hook up at both levels, partition views that
-take the clock-pin edge the top gives them, and the partition tested at
-its reset pins by sign-off's own bench. Run 19 built it with `make
-signoff` from a clean clone of main (section Release 2.1): both levels
-printed SIGNOFF PASS and every own check of `make signoff` passed.
+**Status.** Release 2.2 is the signed-off release. It is release 2.1
+with one more RTL fix at its cause: a `rst_half_n` that is low only on
+the middle edge after a lone `rst_main_n` stopped a partition's weight
+reads for the rest of the pulse (design review R2-30). Its floorplan stage
+now holds the frozen outline (R2-31), and its repair stage has the placer
+read the rows again before placing fillers (R2-32). Run 20 built it with
+`make signoff` from a clean clone of main (section Release 2.2): both
+levels printed SIGNOFF PASS and every own check of `make signoff` passed.
 `make release` (SIGNOFF PASS at both levels) and `make handoff` passed
-on that build at commit `9a2879e`, which adds only run 19's records.
-Release 2.0 is its predecessor and is rebuilt from commit
-`f7c7063` (section Release 2.0).
+on that build at commit `47f3370`, which adds only run 20's records.
+Release 2.1 is its predecessor and is rebuilt from commit `a6c4023`
+(section Release 2.1).
 
 `signoff` is the sign-off tool this project needs, and only its SIGNOFF
 PASS counts as signed off. The RTL is frozen with the outline in
@@ -34,78 +34,75 @@ on the north edge, 25 um apart. After the freeze, an RTL change needs a
 reason from a report, a review finding or a failing test. The changes
 since are listed in the plan's table: each reset alone at the
 partition's pins, ECO 1's change request, which release 2.0 takes
-into the base RTL, and release 2.1's two fixes (design review R2-26 and
-R2-27). Runs are listed in `runs/runs.rst`.
+into the base RTL, release 2.1's two fixes (design review R2-26 and
+R2-27) and release 2.2's (R2-30). Runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
-Every figure is from run 19, release 2.1, built by `make signoff` from a
-clean clone of main whose last call ran at commit `3153727` (run 19's
+Every figure is from run 20, release 2.2, built by `make signoff` from a
+clean clone of main whose last call ran at commit `f49c3ca` (run 20's
 record). Sign-off figures are those of its record runs (`runs/signoff.csv`,
-`runs/reports/19/*_signoff.txt`), and flat figures those of its own checks
-(`runs/reports/19/`).
+`runs/reports/20/*_signoff.txt`), and flat figures those of its own checks
+(`runs/reports/20/`).
 
-| Target | Limit | Release 2.1 (run 19) |
+| Target | Limit | Release 2.2 (run 20) |
 |---|---|---|
 | Throughput | at most 64 main cycles per snapshot | 64 (bench `workload`, sign-off of both levels) |
 | Input beat to beam accumulator | at most 10 half cycles | 7.5 (`make input-latency`, Icarus and yosys forms) |
-| Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1); goal `die_area_um2` met at both levels; every top pin and its order as in release 1.2 (`make handoff`, check `pins`) |
-| Partition utilization | 54 to 58% final | 57.45%, spares included |
-| Setup and hold, partition | met at every corner, both modes | setup +0.171 ns (func, slow), hold +0.080 ns (fast) |
-| Setup and hold, top with the partition's views | met at every corner, both modes | setup +1.127 ns (func, slow), hold +0.081 ns (fast) |
+| Outline | frozen, about 2:1 | 3,948.96 x 2,131.92 um (1.85:1), partition 963.36 x 1,893.78 um; goal `die_area_um2` met at both levels |
+| Partition utilization | 54 to 58% final | 57.67%, spares included |
+| Setup and hold, partition | met at every corner, both modes | setup +0.202 ns (func, slow), hold +0.042 ns (fast) |
+| Setup and hold, top with the partition's views | met at every corner, both modes | setup +0.984 ns (func, slow), hold +0.084 ns (fast) |
 | Electrical limits | none over | none over at either level (19 of 19 items each) |
-| Flat timing across levels | met at every corner, both modes | func setup +0.171 ns (slow), hold +0.080 ns (fast); shift hold +0.053 ns (fast, `out_data[28]`) |
-| Insertion delay | at most 5.1 ns per functional clock | flat 3.633, 3.750, 3.745 ns (clk_main, clk_half, clk_qtr), slow |
-| Skew | at most 0.8 ns, crossings included; 0.65 ns inside a partition | flat 0.214, 0.355, 0.232 ns, at most 0.233 ns inside a partition; crossing registers at most 0.291 ns (slow) and 0.235 ns (fast) |
-| Partition clock pins | at most 0.15 ns apart | 0.060 ns (flat, slow) |
-| Hold buffers | under 10% of cell area | partition 1.41%, top 2.62%, block 1.54% |
-| Static IR drop | 1.5% per level | partition 0.083%, top 0.111% |
+| Flat timing across levels | met at every corner, both modes | func setup +0.282 ns (slow), hold +0.042 ns (fast) in func and shift |
+| Insertion delay | at most 5.1 ns per functional clock | flat 3.771, 3.896, 3.777 ns (clk_main, clk_half, clk_qtr), slow |
+| Skew | at most 0.8 ns, crossings included; 0.65 ns inside a partition | flat 0.226, 0.354, 0.155 ns, at most 0.300 ns inside a partition; crossing registers at most 0.260 ns (slow) and 0.180 ns (fast) |
+| Partition clock pins | at most 0.15 ns apart | 0.113 ns (flat, slow) |
+| Hold buffers | under 10% of cell area | partition 1.66%, top 2.54%, block 1.75% |
+| Static IR drop | 1.5% per level | partition 0.068%, top 0.103% |
 | DRC, LVS | clean | clean at both levels (sign-off) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (partition: 301 lines, 146 branches; top: 521, 221) |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 26/30 and 17/20, top 28/30 and 20/20; the surviving mutants are proved equivalent (`make mutants-prove`) |
-| Partition cells | planned 18,000 | 40,184 placed (macros and filler aside), LANES = 1 |
+| Partition cells | planned 18,000 | synthesis 33,676, LANES = 1 |
 | Strict antenna deck (own check) | ratio at most 200, 220 may stand | 0 markers on the top's GDS, partitions merged (`make antenna-strict`) |
 
 The partition is larger than planned at any lane count. One lane (eight
 beams per chip) was chosen as the nearest (run 01).
 
-## Release 2.1
+## Release 2.2
 
 | Item | Value |
 |---|---|
-| Version | 2.1: release 2.0 with two RTL fixes, usable spare flops and the views' pin edge; a respin of both levels |
-| Build | run 19, `make signoff` of a clean clone of main, its last call at commit `3153727`; record `runs/19-release-2.1.rst` |
-| Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures in `runs/signoff.csv` (commit `9a2879e`); release runs (`make release`) SIGNOFF PASS for `beam_part` (30 checks) and `lambro_dbf` (31) at `9a2879e`, `runs/reports/19/*_release.txt` |
-| Hand-off | `make handoff` on run 19's build at `9a2879e`: 31 files in `build/handoff/`, manifest naming release 2.1, read back in OpenROAD and KLayout, written constraints timing as the project's within 1 ps at every level, mode and corner, the top's 148 LEF pins equal to release 1.2's |
-| Integration notes | `doc/integration.rst` (figures of release 2.1, section Release 2.1 for what changes for the chip) |
+| Version | 2.2: release 2.1 with the weight read resume judging `rst_half_n` only at clk_half edges; a respin of both levels |
+| Build | run 20, `make signoff` of a clean clone of main, its last call at commit `f49c3ca`; record `runs/20-release-2.2.rst` |
+| Sign-off | record runs SIGNOFF PASS for `beam_part` (29 checks) and `lambro_dbf` (30), figures in `runs/signoff.csv` (commit `47f3370`); release runs (`make release`) SIGNOFF PASS for `beam_part` (30 checks) and `lambro_dbf` (31) at `47f3370`, `runs/reports/20/*_release.txt` |
+| Hand-off | `make handoff` on run 20's build at `47f3370`: 31 files with a manifest naming release 2.2; readback, timing and the top's LEF pins against release 1.2's all passed |
+| Integration notes | `doc/integration.rst` (figures of release 2.1 except its Release 2.2 section) |
 | Open | the items below; none is a sign-off item, and `signoff/pending` is empty |
 
 | Change | Where |
 |---|---|
-| A lone `rst_main_n` that ends inside a pulse no longer leaves every later gate with the lanes' last sums: the weight reads pick up in step with the sample count (R2-26); `make reset-alone` exempts only the gates that met the reset, and its damaged copy `resume` fails | `rtl/bp_control.sv`, `tests/reset/`, *Lambro-DBF interface* (Partition ports) |
-| A dropped pulse ends at its own end beat, or at the gate count register's length if that comes first, so it no longer swallows the packets and dwells behind it (R2-27); bench run `dwell_limits` | `rtl/dbf_deframer.sv`, `model/`, *Lambro-DBF interface* (Dwells) |
-| The partition's sign-off bench runs on a copy of the top whose partition resets it can cut, and `reset_traffic` cuts them for two cycles in mid-pulse (R2-28); `make cut-top` keeps the copy current | `scripts/cut_top.py`, `tb/`, `designs/beam_part.json` |
-| Spare groups with no register within reach have no flop (23 per partition, 14 at the top), and the tree stage leaves a clock point at every spare flop, so each has a clock, reset, chain neighbour and scan enable within reach (`make spare-hookup`, a step of `make signoff`) | `flow/cts.py`, `flow/route.py`, plan section Clock points |
-| The partition's views take the edge that the top's trunk gives their clock pins at each corner, and `make pin-edge` checks it on the built top | `flow/views.tcl`, `flow/beam_part.mk` |
-| Far registers of one clock leaf share a reach buffer, and the tree stage stops on a net over eight loads | `flow/cts.py` |
-| The route stage gives a gate still over the antenna rule after both diode rounds its next drive strength | `flow/route.py` |
+| The weight reads resume after a lone `rst_main_n` also when `rst_half_n` is low on the middle edge after it, which the clk_half domain never samples (R2-30); `make reset-alone` run `main_weight_edge_blip` and damaged copy `resume_middle`; `reset_traffic` also cuts the partition resets for three cycles, so the reads resume at a clk_half edge too | `rtl/bp_control.sv`, `tests/reset/`, `tests/cases/`, *Lambro-DBF interface* (Partition ports) |
+| Proof `resume_half_reset` for the new survivor, and the weight read benches state the sequencer's idle state out of reset | `tests/mutants/` |
+| The floorplan stage takes the frozen outline and stops if the regions no longer fit it (R2-31); `make outline-bad` | `flow/floorplan.py`, `flow/*.mk` |
+| The repair stage has the placer read the rows again before placing fillers (R2-32) | `flow/eco.py` |
 
-| Figure | Release 2.0 (run 17) | Release 2.1 (run 19) |
+| Figure | Release 2.1 (run 19) | Release 2.2 (run 20) |
 |---|---|---|
-| Top setup, func, slow / hold, fast | +0.868 / +0.081 ns | +1.127 / +0.081 ns |
-| Partition setup, func, slow / hold, fast | +0.159 / +0.068 ns | +0.171 / +0.080 ns |
-| Flat setup, slow / hold, fast (func, shift) | +0.159 / +0.068, +0.068 ns | +0.171 / +0.080, +0.053 ns |
-| Flat insertion, slow (clk_main, clk_half, clk_qtr) | 3.744, 3.757, 3.602 ns | 3.633, 3.750, 3.745 ns |
-| Flat skew, slow | 0.288, 0.327, 0.201 ns | 0.214, 0.355, 0.232 ns |
-| Crossing registers, slow / fast | 0.313 / 0.149 ns | 0.291 / 0.235 ns |
-| Partition clock pins apart | 0.100 ns | 0.060 ns |
-| Clock network power, partition / top | 4.86 / 3.44 mW | 4.92 / 3.71 mW |
-| Power, workload, typical | 90.22 mW | 91.01 mW |
-| Hold buffers, partition / top | 1.52% / 2.77% | 1.41% / 2.62% |
-| Utilization, partition | 57.38% | 57.45% |
-| Spare flops with a hookup, partition / top | 17 of 24, 7 of 16 | 23 of 23, 14 of 14 |
+| Top setup, func, slow / hold, fast | +1.127 / +0.081 ns | +0.984 / +0.084 ns |
+| Partition setup, func, slow / hold, fast | +0.171 / +0.080 ns | +0.202 / +0.042 ns |
+| Flat setup, slow / hold, fast (func, shift) | +0.171 / +0.080, +0.053 ns | +0.282 / +0.042, +0.042 ns |
+| Flat insertion, slow (clk_main, clk_half, clk_qtr) | 3.633, 3.750, 3.745 ns | 3.771, 3.896, 3.777 ns |
+| Flat skew, slow | 0.214, 0.355, 0.232 ns | 0.226, 0.354, 0.155 ns |
+| Crossing registers, slow / fast | 0.291 / 0.235 ns | 0.260 / 0.180 ns |
+| Partition clock pins apart | 0.060 ns | 0.113 ns |
+| Clock network power, partition / top | 4.92 / 3.71 mW | 5.12 / 3.69 mW |
+| Power, workload, typical | 91.01 mW | 91.89 mW |
+| Hold buffers, partition / top | 1.41% / 2.62% | 1.66% / 2.54% |
+| Utilization, partition | 57.45% | 57.67% |
+| Spare flops with a hookup, partition / top | 23 of 23, 14 of 14 | 23 of 23, 14 of 14 |
 
-Open items of release 2.1:
+Open items of release 2.2:
 
 - The clock points' arrival after the final extraction is not timed
   (R2-16). At the tree stage they come at most 0.259 ns after their
@@ -125,15 +122,32 @@ Open items of release 2.1:
   legalization puts it, not at the pin.
 - `make spare-hookup-bad` and `make pin-edge-bad` need a built pair, so
   `make ci` does not run them; each failed as it must on run 18's build.
-- The window of gates that met a lone `rst_main_n` is checked only with a
-  cut in the middle of gate 1; a sweep of the cut over a gate boundary was
-  run once outside the tree (R2-26's commit).
+- The window of gates that met a lone `rst_main_n` is checked in the tree
+  only with a cut in the middle of gate 1. Sweeps of the cut over every
+  sample of a pulse, with and without the `rst_half_n` blip of R2-30, were
+  run outside the tree (run 20's record) and are not kept.
+- The partition's hold margin is +0.042 ns (release 2.1: +0.080 ns). Its
+  repair stage stops after one round when nothing misses.
+- The route stage places fillers after moving diodes in the database as
+  the repair stage did before R2-32; its own placement check before the
+  fillers would stop it, but it has no held placement pass.
 - Twin code paths: `flow/report.tcl` excuses spare flops by name while
   `scripts/flat_link.tcl` also asks for a tie driver; `read_kept_parasitics`
   writes a second scaled SPEF per corner; `flow/place.py` keeps its own
   distance and stray adoption beside `flow/stray.py`; the route stage's
   antenna gate round repeats the diode rounds' tool sequence;
   `tests/clocks/clock_points.py` parses latencies as `flow/measure.py` does.
+
+## Release 2.1
+
+| Item | Value |
+|---|---|
+| Version | 2.1: release 2.0 with two RTL fixes (R2-26, R2-27), usable spare flops and the views' pin edge |
+| Build | run 19, `make signoff` of a clean clone of main, its last call at commit `3153727`; record `runs/19-release-2.1.rst` |
+| Sign-off | record runs SIGNOFF PASS (29 and 30 checks); release runs SIGNOFF PASS (30 and 31) at `9a2879e`, `runs/reports/19/*_release.txt` |
+| Hand-off | `make handoff` on run 19's build at `9a2879e`: 31 files, manifest naming release 2.1, the top's 148 LEF pins equal to release 1.2's |
+| Open at its release | a `rst_half_n` low only on the middle edge after a lone `rst_main_n` stopped a partition's weight reads (R2-30), fixed in release 2.2 |
+| Rebuild | `make signoff` from a clean clone of `a6c4023`, whose RTL and flow are those of `3153727`, then `make release` and `make handoff` there |
 
 ## Release 2.0
 
@@ -147,8 +161,8 @@ Open items of release 2.1:
 | Rebuild | `make signoff` from a clean clone of `f7c7063` (1 h 46 min at eight threads), then `make release` and `make handoff` there at `3d330d1` |
 
 The design review of release 2.0's clock and spare-cell changes is in
-`doc/design_review.rst` (R2-1 to R2-15), and of release 2.1's (R2-16 to
-R2-29).
+`doc/design_review.rst` (R2-1 to R2-15), of release 2.1's (R2-16 to
+R2-29), and of release 2.2's (R2-30 to R2-32).
 
 ## Release 1.2
 
@@ -213,7 +227,7 @@ Verilator, Icarus Verilog, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the partition bench's copy of the top checked against the top and its bad case, model checks, bench, coverage and mutants at both levels, equivalence proofs of the surviving mutants, four-state run, input latency, each partition reset alone, the strict antenna check's bad case, partition flow through placement, early constraint checks, floorplan check and its bad cases (spare cells in a chain, on a clock, with a floating input), the spare reach table and its bad case |
+| `make ci` | the test command: the floorplan's wrong-outline cases, the partition bench's copy of the top checked against the top and its bad case, model checks, bench, coverage and mutants at both levels, equivalence proofs of the surviving mutants, four-state run, input latency, each partition reset alone, the strict antenna check's bad case, partition flow through placement, early constraint checks, floorplan check and its bad cases (spare cells in a chain, on a clock, with a floating input), the spare reach table and its bad case |
 | `make final-beam_part` | partition from RTL to GDS (`build/beam_part/`); stages are `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (repair in functional mode, then hold in scan shift), `final` |
 | `make views-beam_part` | the partition's LEF and Liberty views, one corner a session |
 | `make final-lambro_dbf` | top level to GDS around the partition's views |
