@@ -477,8 +477,9 @@ Power, workload, typical        90.54 mW             90.22 mW
 Release 2.2
 -----------
 
-Release 2.2 keeps the outline, every pin of the top and its order, and the
-partition's outline and pins (``make handoff``, check ``pins``). One
+Release 2.2 keeps the outline and every pin of the top and its order
+(``make handoff``, check ``pins``), and the partition's outline (sign-off's
+``die_area_um2`` goal). One
 partition gate changes: the weight read resume after a lone
 ``rst_main_n`` judges ``rst_half_n`` only at clk_half edges (*Lambro-DBF
 interface*, Partition ports). At the top both partition resets come from

@@ -135,7 +135,11 @@ Open items of release 2.2:
   `scripts/flat_link.tcl` also asks for a tie driver; `read_kept_parasitics`
   writes a second scaled SPEF per corner; `flow/place.py` keeps its own
   distance and stray adoption beside `flow/stray.py`; the route stage's
-  antenna gate round repeats the diode rounds' tool sequence;
+  antenna gate round repeats the diode rounds' tool sequence; the repair
+  stage's held placement pass before its fillers repeats the hold loop of
+  `legalize_alone` in `flow/session.py`, and belongs at the end of
+  `place_beside`, whose database moves leave the placer's rows stale, so
+  that the route stage gets it too (a change there reruns every stage);
   `tests/clocks/clock_points.py` parses latencies as `flow/measure.py` does.
 
 ## Release 2.1
