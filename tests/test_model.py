@@ -213,6 +213,11 @@ check("closed at 16 pulses", status[0][0] >> 8 & 0x1FF, 0x110)
 check("17th pulse dropped", status[1][0] >> 40 & 0xFF, 1)
 check("dwell count", [word[0] & 0xFF for word in status], [1, 2])
 
+beats = []
+for n in range(16):
+    beats += pulse(n == 0, n == 15)
+check("last bit on the 16th header", status_after(beats)[0][0] >> 8 & 0x1FF, 0x010)
+
 # A dropped pulse ends at its end beat, however long the gate count register
 # would have it, and at that length if its end beat is missing
 gates_three = [(CONFIG, 32), (CONFIG, 3), (END, 0)]

@@ -585,6 +585,12 @@ def dwell_limits():
     case.dwell(1, 2, samples=full_scale)
     case.drain()
 
+    # A 16th header with the last bit closes the dwell itself, so status
+    # bit 16 stays clear. One gate per pulse keeps the run short.
+    case.registers(32, [1])
+    case.dwell(16, 1, samples=full_scale)
+    case.drain()
+
     dropped_pulses(case)
     return case
 
