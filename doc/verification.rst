@@ -53,6 +53,7 @@ Run                    What it covers
 ``gates_1``            one gate per pulse, sums one step from a rounding threshold
 ``gates_128``          128 gates, every partition's records in order
 ``dwell_limits``       dwells of one and 16 pulses and a 17th pulse, at full scale; a
+                       16-pulse dwell whose 16th header has the last bit; a
                        17th pulse of one gate while the gate count register holds 3,
                        with a dwell right after it; a reset inside a dwell's second
                        pulse, then two dropped pulses, a packet and two dwells
@@ -79,6 +80,17 @@ abandon, the live count read in place of the snapshot, and no abandon
 counted for a first-pulse header as a dwell's 16th pulse. The copies are
 not kept. No mutant of sign-off's draw falls in this count at either
 level, so these copies are its only fault test.
+
+Status bit 16 is tested by ``dwell_limits`` both ways: set by a dwell that
+the limit closes, and clear in a dwell of 16 pulses whose 16th header has
+the last bit. The bit is read only when a dwell closes, so that dwell is
+the one input on which ``header_limit & ~header_last`` and
+``header_limit | ~header_last`` differ. A scratch copy of the RTL with the
+second form fails ``dwell_limits`` at word 171, the fourth dwell's status word
+(``0000000001011004`` against ``0000000001001004``), and passes the other
+11 runs. The copy is not kept. ``tests/test_model.py`` checks the same dwell
+on the model, and fails on a scratch copy of the model that sets the bit
+without regard to the last bit.
 
 Other checks of our own:
 
@@ -211,8 +223,9 @@ Known weaknesses of these runs:
 Results
 -------
 
-Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 6`` on
-24 December 2026, on the RTL and bench of run 20 (commit ``0738e5a``). All
+Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 7`` on
+25 December 2026, on the RTL of run 20 and the bench of commit ``69dd899``,
+and unchanged from the bench of run 20 (commit ``0738e5a``). All
 12 runs pass at both levels. Without the three-cycle partition reset in
 ``reset_traffic`` the partition caught 16 of 20 control mutants, and its
 survivor 111 (``rst_half_n`` stuck at 0 in the read resume, so that the reads

@@ -128,6 +128,12 @@ Open items of release 2.2:
   run outside the tree (run 20's record) and are not kept.
 - The partition's hold margin is +0.042 ns (release 2.1: +0.080 ns). Its
   repair stage stops after one round when nothing misses.
+- Since release 2.2, bench run `dwell_limits` also closes a 16-pulse dwell
+  whose 16th header has the last bit, with status bit 16 clear (commit
+  `69dd899`, `doc/verification.rst`, section Runs). On the RTL it passes at both
+  levels, with coverage and mutants unchanged. Run 20's sign-off and the
+  release runs used the bench without it, so it has not run on the
+  netlists.
 - The route stage places fillers after moving diodes in the database as
   the repair stage did before R2-32; its own placement check before the
   fillers would stop it, but it has no held placement pass.
