@@ -224,8 +224,8 @@ Results
 -------
 
 Measured by ``signoff run --only lock,design,bench,coverage,mutants -j 7`` on
-25 December 2026, on the RTL of run 20 and the bench of commit ``69dd899``,
-and unchanged from the bench of run 20 (commit ``0738e5a``). All
+25 December 2026, on the RTL of run 20 and the bench of commit ``69dd899``.
+The bench of run 20 (commit ``0738e5a``) gave the same figures. All
 12 runs pass at both levels. Without the three-cycle partition reset in
 ``reset_traffic`` the partition caught 16 of 20 control mutants, and its
 survivor 111 (``rst_half_n`` stuck at 0 in the read resume, so that the reads
